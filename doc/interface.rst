@@ -49,7 +49,9 @@ must be held for at least four edges of its clock.
 -----------------------------
 
 The outcome of each reset is stated in the table below. In every case no
-port accepts a transfer while the logic behind it is in reset.
+port accepts a transfer while the logic behind it is in reset. A transfer
+at the edge at which a reset takes effect is discarded with the work in
+progress.
 
 =============  ==============================================================
 Reset          Outcome
@@ -106,9 +108,10 @@ Port             Dir  Width  Description
 Threads fill lanes 0 to 15 in order. A warp ends after its 16th thread, or
 earlier at a thread with ``vtx_last`` high; ``vtx_last`` on the 16th thread
 changes nothing. The warp's thread mask has bit ``l`` set for every lane that
-received a thread. ``vtx_ready`` is low in core reset and while the type's
-attribute buffer holds 16 warps that are waiting or being launched. It may
-also fall for one cycle while the buffer fills.
+received a thread. ``vtx_ready`` is low in core reset and exactly while the
+type's attribute buffer holds 16 warps that are waiting or being launched.
+A thread taken at the edge at which the buffer becomes full waits at the
+input register until an entry is free.
 
 3.2 AXI4-Lite slave (south edge)
 --------------------------------
@@ -168,7 +171,8 @@ top's own chains. In functional mode ``scan_out`` is undefined.
 
 Each type's attribute buffer holds 16 warps in four ``fakeregfile_128x64``
 macros. Row ``{warp[3:0], reg[1:0], half}`` of macro ``m`` holds register
-``reg`` of lanes ``8*half + 2*((m - reg) mod 4)`` and one more. Warps are
+``reg`` of lanes ``8*half + 2*((m - reg) mod 4)`` and one more, the lower
+lane in bits [31:0] of the row and the upper in bits [63:32]. Warps are
 assembled and launched in arrival order, so the buffer is a ring of 16 warp
 entries. An entry is free again once its eighth beat has been read.
 
@@ -188,7 +192,8 @@ it is allocated. In each cycle the allocator does the following.
 
 1. Allocation. A type allocates the head of its queue when it has a warp
    waiting, its queue is not empty, its launch engine is idle, the head
-   slot's partition bus is free, the droop halt is not active and
+   slot's partition bus is free, that partition's ``lnch_ready`` was high in
+   the previous cycle, the droop halt is not active and
    ``CTRL.alloc_halt`` is 0. When both types would allocate to the same
    partition, only the pixel warp is allocated. Vertex and pixel warps to
    different partitions can be allocated in the same cycle.
@@ -242,7 +247,8 @@ Each partition raises ``rel_valid`` with ``rel_warp`` when a warp has ended,
 and holds both until a cycle in which ``rel_ready`` is high. The spine drives
 ``rel_ready`` of at most one partition high in any cycle, choosing round
 robin among the partitions whose ``rel_valid`` was high in the previous
-cycle. ``rel_ready`` is registered, so it can be high while ``rel_valid`` is
+cycle. A release taken at an edge is pushed onto its owner's queue at the
+next edge, and its slot can be allocated from the edge after that. ``rel_ready`` is registered, so it can be high while ``rel_valid`` is
 low, and such a cycle transfers nothing. Each release reaches its owner's
 free queue exactly once, at most one per cycle. With all four partitions
 releasing, each is served within four cycles.
@@ -432,6 +438,37 @@ reference domain, and a four-phase handshake carries it to the AXI domain.
 ``SNS_TEMP`` shows it once the handshake completes. Readings that arrive
 while a handshake is in flight are dropped, so ``SNS_TEMP`` shows a recent
 reading, not every reading.
+
+6.2 Register details
+--------------------
+
+The following rules settle the remaining cases.
+
+* A read offered while a write is held waits with it.
+* ``STATUS.droop_seen`` is set in every cycle in which the synchronized
+  alert is high, so a clear has no effect while the alert lasts.
+* ``DROOP_COUNT`` counts rises seen in the AXI domain. An alert that is
+  already high when an AXI reset ends is not counted.
+* An AXI reset leaves ``SNS_TEMP`` unchanged. After a sensor reset
+  ``SNS_TEMP`` keeps its last code with ``valid`` at 0.
+* A trim write whose response is lost to an AXI reset may or may not be
+  applied. ``SNS_CTRL`` then reads the value that the reference domain
+  holds.
+* A write to ``SNS_CTRL`` with ``wstrb[0]`` low changes nothing and is
+  answered after the handshake.
+* A trim write taken in the cycle in which the sensor domain enters reset is
+  answered with SLVERR.
+* ``STATUS.core_in_reset`` and ``STATUS.sns_in_reset`` show the resets as
+  seen in the AXI domain. Accesses to sensor registers resume about one
+  reference cycle after the sensor domain leaves reset.
+* Each domain keeps a reset notice raised after its own reset until the
+  partner domain has echoed it back, and keeps its handshake end cleared
+  until then, because an AXI reset of four edges is shorter than one
+  reference period. A trim write after an AXI reset is therefore answered
+  only once the reference domain has seen that reset end, within about six
+  reference cycles.
+* The partitions' ``rst_n`` is registered once more in the spine, so each
+  partition enters and leaves reset one core edge after the spine.
 
 7. Requests that meet on one resource
 =====================================
