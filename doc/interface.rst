@@ -363,17 +363,25 @@ the lanes that its mask sets. Attribute lanes outside the mask and registers
 r4 to r31 are undefined until written.
 
 The bank scheduler serves one access per bank per cycle in this order: a
-launch beat, the oldest writeback waiting for that bank, then operand reads.
-A writeback lands in its bank, at the latest, in the first cycle with no
-launch beat on that bank after all older writebacks to that bank. An operand
-read waits at most 12 cycles for its bank.
+launch beat, the oldest writeback waiting for that bank, then operand reads
+of the oldest operation first. A writeback lands in its bank, at the latest,
+in the first cycle with no launch beat on that bank after all older
+writebacks to that bank. Writebacks held back by launch beats wait in a
+queue of four entries, and an operation with a destination is issued only
+while the queue can take the writebacks of all operations sent before it and
+its own. Issue also stops while an operand read has waited four cycles. An
+operand read therefore waits at most 28 cycles for its bank, counted from
+the cycle after its operation is issued (20 cycles with one collector entry
+and 31 with three).
 
 Two operands and one writeback are delivered each cycle when the two
 sources and the writeback lie in three different banks and no launch beat
 takes them. With the lanes returning each result within six cycles of
-``ex_valid``, such a stream sustains one operation per cycle. Slower lanes,
-bank conflicts and launch beats reduce the rate, and the testbench reports
-the measured rate in ``FIGURE operands_per_cycle``.
+``ex_valid``, such a stream sustains one operation per cycle, from one warp
+or from several, as long as no operation uses a register written by one of
+the ten operations issued before it. Slower lanes, bank conflicts and launch
+beats reduce the rate, and the testbench reports the measured rate in
+``FIGURE operands_per_cycle``.
 
 5.4 Release and start notice
 ----------------------------
@@ -489,7 +497,7 @@ launch beat and writeback to one bank       the beat is written, the
 launch beat and operand read to one bank    the beat is written, the read
                                             waits
 writeback and operand read to one bank      the writeback is written, the
-                                            read waits (at most 12 cycles)
+                                            read waits (section 5.3)
 writeback and operand read of one register  the operation is not issued while
                                             the writeback is outstanding
 AXI read and write in one cycle             write first, then the read
