@@ -43,7 +43,10 @@ Port               Period     Use
 asserted and released at any time, asynchronously. Each is synchronized in
 its own domain by two flip-flops, so a reset takes effect within three edges
 of its clock and ends two to three edges after the port is released. A reset
-must be held for at least four edges of its clock.
+must be held for at least four edges of its clock. The partitions' reset is
+registered once more, so at the partition ports the core reset takes effect
+within four edges and ends three to four edges after ``core_rst_n`` is
+released.
 
 2.1 Reset of one domain alone
 -----------------------------
