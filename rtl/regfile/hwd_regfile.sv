@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hwd_regfile #(
-  parameter int COLLECTOR_ENTRIES = 2
+  parameter int COLLECTOR_ENTRIES = 1
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
