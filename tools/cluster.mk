@@ -1,0 +1,140 @@
+# ==========================================================================
+# cluster.mk  Stages of the cluster top level
+# ==========================================================================
+# Included by the Makefile after its own rules. It takes the stamp and tool
+# commands of the Makefile and tools.mk (write_stamp, run_synthesis,
+# run_layout) and the common settings (PLATFORM_DIR, LIB_DIR, NUM_CORES).
+# Each stage reruns when the content of its inputs changes.
+
+CLUSTER           := build/hwd_cluster
+CLUSTER_PARTITION ?= build/hwd_regfile
+CLUSTER_VIEWS     := $(CLUSTER)/partition
+CLUSTER_NETLIST   := $(CLUSTER)/synth/hwd_cluster.v
+CLUSTER_RTL       := rtl/common/hwd_clock_gate.sv rtl/common/hwd_ram_1r1w_128x64.sv \
+                     rtl/common/hwd_reset_sync.sv rtl/common/hwd_sync.sv \
+                     $(filter-out rtl/ctrl/droop_thermal_sensor.sv,$(sort $(wildcard rtl/ctrl/*.sv))) \
+                     $(sort $(wildcard rtl/spine/*.sv)) rtl/hwd_cluster.sv
+CLUSTER_SDC       := sdc/hwd_cluster.func.sdc sdc/hwd_cluster.shift.sdc sdc/hwd_cluster.common.sdc
+CLUSTER_FLOW      := flow/cluster/settings.tcl flow/cluster/views.tcl
+CLUSTER_SENSOR    := views/droop_thermal_sensor.lef views/droop_thermal_sensor_ss.lib
+CLUSTER_PLACED    := $(CLUSTER_PARTITION)/results/6_detail.odb
+CLUSTER_ABSTRACT  := $(CLUSTER_VIEWS)/hwd_regfile.lef $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
+
+$(CLUSTER)/%: export DESIGN_NAME    = hwd_cluster
+$(CLUSTER)/%: export RESULTS_DIR    = $(CLUSTER)/results
+$(CLUSTER)/%: export REPORTS_DIR    = $(CLUSTER)/reports
+$(CLUSTER)/%: export SDC_FILE       = sdc/hwd_cluster.func.sdc
+$(CLUSTER)/%: export SYNTH_NETLIST  = $(CLUSTER_NETLIST)
+$(CLUSTER)/%: export VERILOG_FILES  = $(CLUSTER_RTL)
+$(CLUSTER)/%: export RESET_PORT     = core_rst_n axi_rst_n sns_rst_n
+$(CLUSTER)/%: export RTL_PARAMETERS =
+$(CLUSTER)/%: export SENSOR_LEF     = views/droop_thermal_sensor.lef
+$(CLUSTER)/%: export SENSOR_LIB     = views/droop_thermal_sensor_ss.lib
+$(CLUSTER)/%: export PARTITION_LEF  = $(CLUSTER_VIEWS)/hwd_regfile.lef
+$(CLUSTER)/%: export PARTITION_LIB  = $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
+$(CLUSTER)/%: export MACRO_LIBS     = $(LIB_DIR)/fakeregfile_128x64.lib views/droop_thermal_sensor_ss.lib \
+                                      $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
+$(CLUSTER)/%: export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(CLUSTER)/%: export SC_LEFS        = $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+                                      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef views/droop_thermal_sensor.lef \
+                                      $(CLUSTER_VIEWS)/hwd_regfile.lef
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+$(CLUSTER)/stamps/views.sha: $(CLUSTER_PLACED) flow/cluster/partition_views.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/synth.sha: $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_SENSOR) $(CLUSTER_ABSTRACT) tools/synth.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/floorplan.sha: $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SENSOR) \
+                                 $(CLUSTER_ABSTRACT) flow/cluster/floorplan.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/pdn.sha: $(CLUSTER)/results/1_floorplan.odb $(CLUSTER_FLOW) flow/cluster/pdn.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/scan_swap.sha: $(CLUSTER)/results/2_pdn.odb $(CLUSTER_FLOW) flow/cluster/scan_swap.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/place.sha: $(CLUSTER)/results/3_scan.odb $(CLUSTER_FLOW) flow/cluster/place.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/stitch.sha: $(CLUSTER)/results/4_place.odb $(CLUSTER_FLOW) flow/cluster/stitch.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/detail_place.sha: $(CLUSTER)/results/5_stitch.odb $(CLUSTER_FLOW) flow/cluster/detail_place.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/pictures.sha: $(CLUSTER)/results/6_detail.def flow/cluster/pictures.tcl \
+                                flow/cluster/pictures_view.tcl FORCE
+	$(call write_stamp)
+
+# --------------------------------------------------------------------------
+# Partition views
+# --------------------------------------------------------------------------
+# Abstract and timing views of the placed partition, one layout session
+# for each corner. The abstract comes with the slow corner's session.
+$(CLUSTER_VIEWS)/hwd_regfile_%.lib: export CORNER             = $*
+$(CLUSTER_VIEWS)/hwd_regfile_%.lib: export VIEWS_DIR          = $(CLUSTER_VIEWS)
+$(CLUSTER_VIEWS)/hwd_regfile_%.lib: export PARTITION_DATABASE = $(CLUSTER_PLACED)
+$(CLUSTER_VIEWS)/hwd_regfile_%.lib: $(CLUSTER)/stamps/views.sha
+	@mkdir -p $(@D) $(CLUSTER)/logs
+	$(call run_layout,flow/cluster/partition_views.tcl,$(CLUSTER)/logs/views_$*.log)
+
+$(CLUSTER_VIEWS)/hwd_regfile.lef: $(CLUSTER_VIEWS)/hwd_regfile_ss.lib ;
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+$(CLUSTER_NETLIST): export RESULTS_DIR = $(CLUSTER)/synth
+$(CLUSTER_NETLIST): $(CLUSTER)/stamps/synth.sha
+	@mkdir -p $(@D) $(CLUSTER)/logs
+	$(call run_synthesis,$(CLUSTER)/logs/synth.log)
+
+$(CLUSTER)/results/1_floorplan.odb: $(CLUSTER)/stamps/floorplan.sha
+	@mkdir -p $(@D) $(CLUSTER)/reports $(CLUSTER)/logs
+	$(call run_layout,flow/cluster/floorplan.tcl,$(CLUSTER)/logs/1_floorplan.log)
+
+$(CLUSTER)/results/2_pdn.odb: $(CLUSTER)/stamps/pdn.sha
+	$(call run_layout,flow/cluster/pdn.tcl,$(CLUSTER)/logs/2_pdn.log)
+
+$(CLUSTER)/results/3_scan.odb: $(CLUSTER)/stamps/scan_swap.sha
+	$(call run_layout,flow/cluster/scan_swap.tcl,$(CLUSTER)/logs/3_scan.log)
+
+$(CLUSTER)/results/4_place.odb: $(CLUSTER)/stamps/place.sha
+	$(call run_layout,flow/cluster/place.tcl,$(CLUSTER)/logs/4_place.log)
+
+$(CLUSTER)/results/5_stitch.odb: $(CLUSTER)/stamps/stitch.sha
+	$(call run_layout,flow/cluster/stitch.tcl,$(CLUSTER)/logs/5_stitch.log)
+
+$(CLUSTER)/results/6_detail.odb: $(CLUSTER)/stamps/detail_place.sha
+	$(call run_layout,flow/cluster/detail_place.tcl,$(CLUSTER)/logs/6_detail.log)
+
+# Each database is written with its DEF.
+$(CLUSTER)/results/%.def: $(CLUSTER)/results/%.odb ;
+$(CLUSTER)/results/%.v: $(CLUSTER)/results/%.odb ;
+
+# The picture comes from the DEF, in a session of the open tools.
+$(CLUSTER)/reports/placement.png: $(CLUSTER)/stamps/pictures.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/results/6_detail.def PICTURE_FILE=$(abspath $@) \
+	    openroad -threads $(NUM_CORES) -exit flow/cluster/pictures.tcl > $(CLUSTER)/logs/pictures.log 2>&1 \
+	    || { tail -30 $(CLUSTER)/logs/pictures.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+.PHONY: views-cluster synth-cluster floorplan-cluster place-cluster picture-cluster \
+        ci-cluster early-cluster design-cluster
+
+views-cluster: $(CLUSTER_ABSTRACT) $(CLUSTER_VIEWS)/hwd_regfile_tt.lib $(CLUSTER_VIEWS)/hwd_regfile_ff.lib
+synth-cluster: $(CLUSTER_NETLIST)
+floorplan-cluster: $(CLUSTER)/results/3_scan.odb
+place-cluster: $(CLUSTER)/results/6_detail.odb
+picture-cluster: $(CLUSTER)/reports/placement.png
+
+# The flow through global placement and scan stitching, with the checks that
+# its stages make, then the early sign-off on that layout.
+ci-cluster: $(CLUSTER)/results/5_stitch.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early-cluster CLUSTER_EARLY=$(CLUSTER)/results/5_stitch.def
+
+CLUSTER_EARLY ?= $(CLUSTER)/results/6_detail.def
+
+early-cluster: $(CLUSTER_EARLY) views-cluster
+	signoff run signoff/hwd_cluster.toml --early $(CLUSTER_EARLY) --out build/signoff/cluster_early
+
+design-cluster:
+	signoff run signoff/hwd_cluster.toml --only lock,design --out build/signoff/cluster_design
