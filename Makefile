@@ -1,0 +1,191 @@
+# ==========================================================================
+# Makefile  Builds and checks the Hillsborough-WD levels
+# ==========================================================================
+# Stages rerun when the content of their inputs changes: each stage depends
+# on a stamp that holds the sha256 of its inputs and is rewritten only when
+# that sum changes. The commands of the team's tools are in tools/tools.mk.
+
+SHELL        := /bin/bash
+NUM_CORES    ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+export NUM_CORES PLATFORM_DIR LIB_DIR
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# $(1): text that also counts, such as parameters.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ==========================================================================
+# Register-file partition
+# ==========================================================================
+REGFILE           := build/hwd_regfile
+COLLECTOR_ENTRIES ?= 1
+REGFILE_RTL       := $(sort $(wildcard rtl/regfile/*.sv)) \
+                     rtl/common/hwd_clock_gate.sv rtl/common/hwd_ram_sp_64x256.sv
+REGFILE_SDC       := sdc/hwd_regfile.func.sdc sdc/hwd_regfile.common.sdc
+REGFILE_FLOW      := flow/regfile/settings.tcl flow/regfile/views.tcl
+REGFILE_NETLIST   := $(REGFILE)/synth/hwd_regfile.v
+STD_FLAVORS       := RVT LVT SLVT
+STD_LIBS          := $(foreach vt,$(STD_FLAVORS), \
+                       $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(REGFILE)/%: export DESIGN_NAME     = hwd_regfile
+$(REGFILE)/%: export RESULTS_DIR     = $(REGFILE)/results
+$(REGFILE)/%: export REPORTS_DIR     = $(REGFILE)/reports
+$(REGFILE)/%: export SDC_FILE        = sdc/hwd_regfile.func.sdc
+$(REGFILE)/%: export SYNTH_NETLIST   = $(REGFILE_NETLIST)
+$(REGFILE)/%: export VERILOG_FILES   = $(REGFILE_RTL)
+$(REGFILE)/%: export RESET_PORT      = rst_n
+$(REGFILE)/%: export RTL_PARAMETERS  = -parameter COLLECTOR_ENTRIES=$(COLLECTOR_ENTRIES)
+$(REGFILE)/%: export MACRO_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib
+$(REGFILE)/%: export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+$(REGFILE)/%: export SC_LEFS         = $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+                                       $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+$(REGFILE)/stamps/synth.sha: $(REGFILE_RTL) $(REGFILE_SDC) tools/synth.tcl FORCE
+	$(call write_stamp,COLLECTOR_ENTRIES=$(COLLECTOR_ENTRIES))
+$(REGFILE)/stamps/floorplan.sha: $(REGFILE_NETLIST) $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/floorplan.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/pdn.sha: $(REGFILE)/results/1_floorplan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/pdn.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/scan_swap.sha: $(REGFILE)/results/2_pdn.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/scan_swap.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/place.sha: $(REGFILE)/results/3_scan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/place.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/stitch.sha: $(REGFILE)/results/4_place.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/stitch.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/detail_place.sha: $(REGFILE)/results/5_stitch.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/detail_place.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/groute_trial.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pictures.tcl flow/regfile/pictures_view.tcl FORCE
+	$(call write_stamp)
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+$(REGFILE_NETLIST): export RESULTS_DIR = $(REGFILE)/synth
+$(REGFILE_NETLIST): $(REGFILE)/stamps/synth.sha
+	@mkdir -p $(@D) $(REGFILE)/logs
+	$(call run_synthesis,$(REGFILE)/logs/synth.log)
+
+$(REGFILE)/results/1_floorplan.odb: $(REGFILE)/stamps/floorplan.sha
+	@mkdir -p $(@D) $(REGFILE)/reports $(REGFILE)/logs
+	$(call run_layout,flow/regfile/floorplan.tcl,$(REGFILE)/logs/1_floorplan.log)
+
+$(REGFILE)/results/2_pdn.odb: $(REGFILE)/stamps/pdn.sha
+	$(call run_layout,flow/regfile/pdn.tcl,$(REGFILE)/logs/2_pdn.log)
+
+$(REGFILE)/results/3_scan.odb: $(REGFILE)/stamps/scan_swap.sha
+	$(call run_layout,flow/regfile/scan_swap.tcl,$(REGFILE)/logs/3_scan.log)
+
+$(REGFILE)/results/4_place.odb: $(REGFILE)/stamps/place.sha
+	$(call run_layout,flow/regfile/place.tcl,$(REGFILE)/logs/4_place.log)
+
+$(REGFILE)/results/5_stitch.odb: $(REGFILE)/stamps/stitch.sha
+	$(call run_layout,flow/regfile/stitch.tcl,$(REGFILE)/logs/5_stitch.log)
+
+$(REGFILE)/results/6_detail.odb: $(REGFILE)/stamps/detail_place.sha
+	$(call run_layout,flow/regfile/detail_place.tcl,$(REGFILE)/logs/6_detail.log)
+
+$(REGFILE)/results/7_groute.odb: $(REGFILE)/stamps/groute_trial.sha
+	$(call run_layout,flow/regfile/groute_trial.tcl,$(REGFILE)/logs/7_groute.log)
+
+# Each database is written with its DEF.
+$(REGFILE)/results/%.def: $(REGFILE)/results/%.odb ;
+$(REGFILE)/results/%.v: $(REGFILE)/results/%.odb ;
+
+# Pictures come from the DEF, in a session of the open tools.
+$(REGFILE)/reports/congestion.png: $(REGFILE)/stamps/pictures.sha
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(REGFILE)/results REPORTS_DIR=$(abspath $(REGFILE)/reports) \
+	    openroad -threads $(NUM_CORES) -exit flow/regfile/pictures.tcl > $(REGFILE)/logs/pictures.log 2>&1 \
+	    || { tail -30 $(REGFILE)/logs/pictures.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+.PHONY: synth-regfile floorplan-regfile place-regfile groute-regfile \
+        ci-regfile equiv-regfile early-regfile check-floorplan-regfile \
+        check-floorplan-bad-case
+
+synth-regfile: $(REGFILE_NETLIST)
+floorplan-regfile: $(REGFILE)/results/3_scan.odb
+place-regfile: $(REGFILE)/results/6_detail.odb
+groute-regfile: $(REGFILE)/results/7_groute.odb $(REGFILE)/reports/congestion.png
+
+# The flow through placement, with the checks that its stages make
+# (unconstrained ends, unmatched constraints, macros, supplies), then
+# equivalence, the floorplan check and the early sign-off on that layout.
+ci-regfile: $(REGFILE)/results/6_detail.odb
+	$(MAKE) equiv-regfile check-floorplan-regfile check-floorplan-bad-case early-regfile
+
+EQ_STAGE  ?= 6_detail
+EARLY_DEF ?= $(REGFILE)/results/6_detail.def
+
+equiv-regfile: export DESIGN_NAME   = hwd_regfile
+equiv-regfile: export VERILOG_FILES = $(REGFILE_RTL)
+equiv-regfile: $(REGFILE)/results/$(EQ_STAGE).odb
+	$(call run_equivalence,$(EQ_DIR)/equiv,$<,$(EQ_DIR)/logs/equiv.log)
+
+equiv-regfile: EQ_LIBS            = $(STD_LIBS)
+equiv-regfile: EQ_MACRO_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib
+equiv-regfile: RTL_PARAMETERS_REF = -G COLLECTOR_ENTRIES=$(COLLECTOR_ENTRIES)
+equiv-regfile: SYNTH_STAGES       = $(REGFILE)/synth/stages
+
+# The checker refuses a path through the build link, so it gets the real one.
+EQ_DIR = $(or $(realpath $(REGFILE)),$(error $(REGFILE) does not exist))
+
+early-regfile: $(EARLY_DEF)
+	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --early $(EARLY_DEF) --out build/signoff/hwd_regfile.early
+
+check-floorplan-regfile: $(REGFILE)/results/6_detail.def
+	tclsh scripts/check_floorplan.tcl $<
+
+# The checker must reject a layout with a turned macro and one scan chain
+# where eight are due. The target passes only when it fails on exactly those.
+check-floorplan-bad-case:
+	@mkdir -p build
+	@tclsh scripts/check_floorplan.tcl tests/cases/check_floorplan_bad.def > build/check_floorplan_bad.log 2>&1; \
+	status=$$?; cat build/check_floorplan_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  macro_orientation' build/check_floorplan_bad.log \
+	        || ! grep -q '^FAIL  scan_chains' build/check_floorplan_bad.log; then \
+	    echo "the floorplan check missed the faults of the bad case"; exit 1; fi; \
+	echo "the floorplan check rejects the bad case"
+
+# ==========================================================================
+# Cluster top level
+# ==========================================================================
+include tools/cluster.mk
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+# Each sign-off run gets its own folder, because a run empties it first.
+.PHONY: test bench-regfile bench-cluster
+
+bench-regfile:
+	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_regfile.bench
+
+bench-cluster:
+	signoff run signoff/hwd_cluster.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_cluster.bench
+
+TEST_TARGETS := bench-regfile bench-cluster ci-regfile ci-cluster
+
+test:
+	scripts/run_checks.sh $(TEST_TARGETS)

@@ -1,0 +1,78 @@
+# ==========================================================================
+# settings.tcl  Register-file partition settings by stage
+# ==========================================================================
+
+set design         $::env(DESIGN_NAME)
+set platform_dir   $::env(PLATFORM_DIR)
+set results_dir    $::env(RESULTS_DIR)
+set reports_dir    $::env(REPORTS_DIR)
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+set threshold_flavors  {R L SL}
+set macro_master       fakeram7_64x256
+set tap_master         TAPCELL_ASAP7_75t_R
+set site_name          asap7sc7p5t
+set dont_use_cells {
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+# Utilization counts standard cells and taps over the core less the macro
+# footprints. The growth share covers the buffers that placement and the
+# scan tree add after the outline is fixed.
+set target_utilization   0.56
+set growth_allowance     0.06
+
+set outer_strip_um       8.0
+set pin_channel_um       8.0
+set macro_halo_um        1.08
+# The pin channels take 15% of cells. At 30% the global-route trial
+# overflowed at the channel mouths, and at 60% inside the channels.
+set channel_density_pct  15
+set tap_distance_um      25
+
+# Bank and half from instance names
+set macro_name_pattern {u_bank(\d+)\.u_ram_(low|high)\.}
+set macro_halves       {low 0 high 1}
+
+# The macro's M4 pins are on a 48 nm pitch and rows on 270 nm, so macros
+# are placed on a 2.16 um step in y to keep pins on their tracks.
+set macro_y_step         2.16
+
+set pin_layers           {M4 M6}
+set pin_corner_um        1.0
+set inner_pin_span_um    30.0
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+set pin_layers_supply    {M6}
+set rail_width           0.018
+set strap_m5_width       0.120
+set strap_m5_spacing     0.072
+set strap_m5_pitch       5.400
+# M6 straps every 21.6 um leave M6 to the wires that cross the macro rows.
+# At 10.8 um the global-route trial overflowed on M6.
+set strap_m6_width       0.288
+set strap_m6_spacing     0.096
+set strap_m6_pitch       21.600
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+set place_density        0.62
+set signal_layers        M2-M6
+set clock_layers         M4-M6
+set setup_margin_ps      10
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+set scan_chains          8
+set scan_out_buffer      BUFx2_ASAP7_75t_R
+set sync_pattern         {\.stage_(first|last)\M}

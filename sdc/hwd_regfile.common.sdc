@@ -1,0 +1,63 @@
+# ==========================================================================
+# hwd_regfile.common.sdc  Register-file ports, loads and derates
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# --------------------------------------------------------------------------
+# On-chip variation
+# --------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The bank macros have a typical view only, so their arcs take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The outer edge (sequencer and execution lanes) takes the specification's
+# 470 ps each way, as the top-level smN_ ports that sit on these pins do.
+#
+# Inner edge (spine), derived at SS with 5% derates:
+#
+#   into the partition                   ps    out of the partition     ps
+#   spine launch register clock-to-q    100    wire, pin to spine       90
+#   buffer into the top-level wire       70    release arbiter logic   270
+#   wire to the pin, 150 um, 1 repeater  90    spine register setup     21
+#   top tree against partition tree      50    tree skew                50
+#   derates                              15    derates                  20
+#   total                               325    total                   451
+#
+# The budgets round these up to 500 ps in and 600 ps out. That leaves the
+# partition 641 ps from pin to input register and 541 ps from output
+# register to pin, against about 150 ps needed for a buffer and a wire.
+set outer_in_ps   470
+set outer_out_ps  470
+set inner_in_ps   500
+set inner_out_ps  600
+
+set outer_inputs  [get_ports -filter "direction == input"  {seq_* wb_*}]
+set outer_outputs [get_ports -filter "direction == output" {seq_* ex_* wb_*}]
+set inner_inputs  [get_ports {lnch_valid lnch_type lnch_warp* lnch_beat* lnch_mask* lnch_data* rel_ready rst_n scan_en test_mode scan_in*}]
+set inner_outputs [get_ports {lnch_ready rel_valid rel_warp* scan_out*}]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core_clock -max $outer_in_ps  $outer_inputs
+set_input_delay  {*}$core_clock -min 0             $outer_inputs
+set_output_delay {*}$core_clock -max $outer_out_ps $outer_outputs
+set_output_delay {*}$core_clock -min 0             $outer_outputs
+
+set_input_delay  {*}$core_clock -max $inner_in_ps  $inner_inputs
+set_input_delay  {*}$core_clock -min 0             $inner_inputs
+set_output_delay {*}$core_clock -max $inner_out_ps $inner_outputs
+set_output_delay {*}$core_clock -min 0             $inner_outputs
