@@ -1,0 +1,20 @@
+.. ==========================================================================
+.. index.rst  Table of implementation runs
+.. ==========================================================================
+
+==========================
+Hillsborough-WD runs
+==========================
+
+Each run that decided something has a record in this folder. The table
+below lists them in order. Slack is at the slow corner, in ps, and a dash
+marks a figure that the stage does not give.
+
+==========================  ==========  ======  ======  ======  ==========  =====  =========================
+Run                         Stage       WNS     TNS     Hold    Overflow    DRC    Area
+==========================  ==========  ======  ======  ======  ==========  =====  =========================
+``regfile_synth_sizing``    synthesis   --      --      --      --          --     23,993 cells (1 entry)
+``regfile_placement``       placement   +170.8  0       --      --          --     20,952 um2 core, 55.6%
+``regfile_groute_trial``    groute      -94.3   -835.9  --      7 edges     --     20,952 um2 core
+``cluster_placement``       placement   +176.5  0       --      --          --     94,229 um2 die
+==========================  ==========  ======  ======  ======  ==========  =====  =========================
