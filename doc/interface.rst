@@ -204,16 +204,20 @@ it is allocated. In each cycle the allocator does the following.
    the tail of its owner's queue.
 3. Rebalance. With ``F`` the free slots of each type after steps 1 and 2,
    ``O`` the slots it owns and ``W`` whether it still has a warp waiting,
-   one slot moves to the pixel type when ``W_pix``, ``F_pix`` <= 1,
-   ``O_vtx`` >= 2 and either ``F_vtx`` >= 2 or (``F_vtx`` = 1 and not
-   ``W_vtx``). One slot moves to the vertex type when ``W_vtx``,
-   ``F_vtx`` <= 1, ``O_pix`` >= 2 and ``F_pix`` >= 2. A move takes the slot at
-   the donor queue's tail, flips its owner bit and pushes it onto the
-   receiver's tail. At most one slot moves in a cycle.
+   one slot moves to the pixel type when ``W_pix``, ``F_pix`` <= 1 and
+   either ``F_vtx`` >= ``F_pix`` + 2, or ``F_pix`` = 0, ``F_vtx`` = 1,
+   ``O_vtx`` >= 2 and not ``W_vtx`` (the pixel bias). One slot moves to the
+   vertex type when ``W_vtx``, ``F_vtx`` <= 1 and ``F_pix`` >= ``F_vtx`` + 2.
+   A move takes the slot at the donor queue's tail, flips its owner bit and
+   pushes it onto the receiver's tail. At most one slot moves in a cycle.
 
-Rebalance therefore moves a slot only toward a type that has a warp waiting,
-so a slot never moves back and forth while demand is steady, and each type
-always owns at least one slot.
+Rebalance therefore moves a slot only toward a type that has a warp waiting.
+After a move the donor still has at least as many free slots as the
+receiver, or, after the pixel bias, no vertex warp was waiting and the
+vertex type then has no free slot to ask for. A move therefore can never be
+undone in the next cycle, even while both types wait and allocation is
+halted. Each type always owns at least one
+slot.
 
 4.3 Launch
 ----------

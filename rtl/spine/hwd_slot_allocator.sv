@@ -38,7 +38,10 @@ module hwd_slot_allocator (
   logic [5:0]  pix_free_released;
   logic        vtx_one_free;
   logic        vtx_two_free;
+  logic        vtx_three_free;
+  logic        pix_one_free;
   logic        pix_two_free;
+  logic        pix_three_free;
   logic        vtx_still_waiting;
   logic        pix_still_waiting;
   logic        to_pixel;
@@ -69,15 +72,24 @@ module hwd_slot_allocator (
   assign vtx_free_released = 6'(vtx_free) + 6'(vtx_release);
   assign pix_free_released = 6'(pix_free) + 6'(pix_release);
 
-  assign vtx_one_free = vtx_allocate ? vtx_free_released >= 6'd2 : vtx_free_released >= 6'd1;
-  assign vtx_two_free = vtx_allocate ? vtx_free_released >= 6'd3 : vtx_free_released >= 6'd2;
-  assign pix_two_free = pix_allocate ? pix_free_released >= 6'd3 : pix_free_released >= 6'd2;
+  assign vtx_one_free   = vtx_allocate ? vtx_free_released >= 6'd2 : vtx_free_released >= 6'd1;
+  assign vtx_two_free   = vtx_allocate ? vtx_free_released >= 6'd3 : vtx_free_released >= 6'd2;
+  assign vtx_three_free = vtx_allocate ? vtx_free_released >= 6'd4 : vtx_free_released >= 6'd3;
+  assign pix_one_free   = pix_allocate ? pix_free_released >= 6'd2 : pix_free_released >= 6'd1;
+  assign pix_two_free   = pix_allocate ? pix_free_released >= 6'd3 : pix_free_released >= 6'd2;
+  assign pix_three_free = pix_allocate ? pix_free_released >= 6'd4 : pix_free_released >= 6'd3;
 
-  // A type's owned count is never below its free count, so the owned-slot
-  // floor only needs testing where the donor has a single free slot.
+  // A slot moves only when the donor keeps at least as many free slots as
+  // the receiver then has, so the next cycle can never move it back while
+  // both types wait. A type's owned count is never below its free count, so
+  // the owned-slot floor only needs testing where the donor has one free slot.
   assign to_pixel = pix_still_waiting & ~pix_two_free
-                  & (vtx_two_free | (vtx_one_free & ~vtx_still_waiting & vtx_owned >= 5'd2));
-  assign to_vertex = vtx_still_waiting & ~vtx_two_free & pix_two_free;
+                  & ((~pix_one_free & vtx_two_free)
+                   | (pix_one_free & vtx_three_free)
+                   | (~pix_one_free & vtx_one_free & ~vtx_still_waiting & vtx_owned >= 5'd2));
+  assign to_vertex = vtx_still_waiting & ~vtx_two_free
+                   & ((~vtx_one_free & pix_two_free)
+                    | (vtx_one_free & pix_three_free));
 
   // A slot released into the donor in this cycle is its tail, so it moves on.
   assign vtx_moved = vtx_release ? release_slot : vtx_tail;

@@ -1,0 +1,333 @@
+.. ==========================================================================
+.. specification.rst  Hillsborough-WD block specification
+.. ==========================================================================
+
+==========================================
+Hillsborough-WD block specification
+==========================================
+
+1. Design
+=========
+
+Hillsborough-WD (``hwd_cluster``) is the warp dispatch and register-file
+cluster of a unified-shader graphics processor, built in ASAP7 for 850 MHz.
+The graphics processor carries eight such clusters. The spine at the top
+level assembles vertex and pixel warps of 16 threads, keeps their attributes
+in two attribute buffers, allocates one of 32 shader slots to each warp and
+launches it into the register file of one of four multiprocessors. Each
+register file, with its scoreboard, warp selector and operand collectors, is
+the hardened partition ``hwd_regfile``, placed four times as ``u_regfile0``
+to ``u_regfile3``. The analog team's droop and thermal sensor
+(``droop_thermal_sensor``, instance ``u_sensor``) sits at the spine's centre.
+
+The slot scheme follows the preallocated free queues and queue-count load
+balancing of "A task scheduling strategy for 3D engine based on load
+balance" (Deng, Tian and Han, sections 2.2 to 2.4), with releases in any
+order and a rebalance driven by demand. The ports, protocols and registers
+are given in the interface specification.
+
+The main figures are listed in the table below.
+
+=====================================  ====================================
+Item                                   Value
+=====================================  ====================================
+Core clock                             850 MHz (1.176 ns)
+AXI clock                              425 MHz, core clock divided by two
+Sensor reference clock                 100 MHz, asynchronous
+Warp                                   16 threads of 128 bits
+Shader slots                           32 (4 multiprocessors of 8 warps)
+Register file per partition            8 warps x 32 registers x 16 lanes
+                                       x 32 bits (128 kbit)
+Macros                                 8 ``fakeregfile_128x64`` (top),
+                                       8 ``fakeram7_64x256`` per partition
+Planned cells                          26,000 per partition, 11,000 top
+Sustained launch rate                  one vertex and one pixel warp every
+                                       16 cycles
+Allocation to first register write     at most 6 cycles (4 by design)
+Droop alert to allocation halt         at most 4 core cycles
+=====================================  ====================================
+
+2. Clocking
+===========
+
+``core_clk`` runs the spine and the partitions. ``axi_clk`` is the core clock
+divided by two outside the block, with its rising edges aligned to every
+other core edge. Both clocks are created at time zero, the AXI clock with a
+period of exactly twice the core period (2.352 ns), so that AXI and core
+registers exchange data over timed paths without synchronizers. Any other
+ratio makes the timer pair edges a picosecond apart. ``sns_ref_clk`` (10 ns)
+is asynchronous to both and clocks the sensor and the few registers that
+face it.
+
+Clock gating is complete. Every register group with an enable is clocked
+through ``hwd_clock_gate``, a wrapper around the ASAP7 integrated clock gate
+``ICGx1_ASAP7_75t_R``. Its test enable is driven by ``scan_en``, so every
+register shifts in scan mode.
+
+3. Resets
+=========
+
+Every register has a synchronous reset or none, because the ASAP7 scan flop
+has no asynchronous reset. Each top-level reset port enters a two-flop reset
+synchronizer of plain flops in its own domain (``hwd_reset_sync``). The
+synchronized core reset is registered once for each partition and drives its
+``rst_n``, which the partition takes as a synchronous input. Datapath
+registers (attribute data, operands, writeback data) have no reset.
+
+Each domain's synchronized reset is passed through a synchronizer
+(``hwd_sync``) into every domain it exchanges data with, so that each side
+knows when its partner is in reset. The outcome of a reset of one domain
+alone is given in section 2.1 of the interface specification.
+
+4. Spine
+========
+
+4.1 Units
+---------
+
+The spine holds the units listed below.
+
+=========================  =================================================
+Unit                       Function
+=========================  =================================================
+assembler, one per type    counts threads into a warp and writes each
+                           thread into the attribute buffer
+attribute buffer, one per  four ``fakeregfile_128x64`` macros holding 16
+type                       warps in the rotated layout
+slot allocator             two free queues, owner map, rebalance
+launch engine, one per     streams an allocated warp's eight beats
+type
+bus arbiter, one per       one launch at a time on each 256-bit bus
+partition
+release arbiter            one release a cycle, round robin, by a
+                           registered grant
+droop halt                 two-flop synchronizer on ``droop_alert``
+AXI4-Lite slave            control, status, counters, sensor registers
+sensor interface           trim and enable in the reference domain,
+                           temperature capture, four-phase handshakes
+=========================  =================================================
+
+4.2 Attribute layout
+--------------------
+
+A thread writes its four 32-bit attribute registers into four different
+macros in one cycle, and one read of all four macros returns one register
+for eight lanes (256 bits) after a rotate by the register number. Row
+``{warp[3:0], reg[1:0], half}`` of macro ``m`` holds register ``reg`` of lanes
+``8*half + 2*((m - reg) mod 4) + {0, 1}``. Each launch beat therefore fills
+exactly one 256-bit row of a bank macro, and no partial write is needed in
+the partition.
+
+4.3 Launch bound
+----------------
+
+The launch pipeline is fixed (interface section 4.3). The first register
+write lands at A4, four cycles after allocation, which leaves two cycles of
+the six-cycle bound for one retiming stage on each launch bus if the far
+partitions need it. Beat ``k`` hits bank ``(k mod 4 + w) mod 4``, so
+consecutive beats of a warp hit different banks and a bank is taken at most
+twice in a row, at the boundary between two launches.
+
+4.4 Droop bound
+---------------
+
+The alert reaches the first synchronizer stage at the next core edge (at
+most one cycle after its rise), the second stage one edge later, and the
+allocator does not allocate from the edge after that. The halt is therefore
+in force at most three core edges plus the alert's phase after the rise, so
+within four core cycles.
+
+5. Partition
+============
+
+The partition's units are described in the interface specification (section
+5.3). Register ``r`` of warp ``w`` lies in bank ``(r + w) mod 4`` at row
+``{w, r[4:2]}``. Each bank is two ``fakeram7_64x256`` macros, one for lanes 0
+to 7 and one for lanes 8 to 15, and the crossbar from banks to collectors is
+bit-sliced by that lane half.
+
+6. Memories
+===========
+
+Forty macros are placed, each behind a wrapper in the RTL. The platform
+ships no usable simulation model for either, so the project's models have
+the LEF's pins. Both macros have a typical timing view only, so their
+delays carry a 10% derate, and every figure that depends on them is an
+estimate.
+
+==============================  ======  ===========================  ======
+Macro                           Count   Wrapper                      Power
+==============================  ======  ===========================  ======
+``fakeregfile_128x64`` (top)    8       ``hwd_ram_1r1w_128x64``      2 mW
+``fakeram7_64x256``             32      ``hwd_ram_sp_64x256``        4 mW
+==============================  ======  ===========================  ======
+
+7. Sensor
+=========
+
+The sensor is a 12 x 10 um black box. Its views are written by the project
+from the data-sheet figures listed below.
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+Signal pins                   M5, south edge
+Supply pins                   VDD and VSS on M4, fed by own straps from M9
+Outputs                       ``temp_code[7:0]`` and ``temp_valid``, 250 ps
+                              after ``ref_clk``; ``droop_alert``,
+                              asynchronous, held at least 20 ns
+Inputs                        ``trim[3:0]`` and ``enable``, 120 ps setup and
+                              40 ps hold to ``ref_clk``
+Power                         0.4 mW
+Halo                          5 um, free of cells and of M1 to M4 routing
+============================  ==============================================
+
+8. Scan
+=======
+
+Every register is a scan flop. Each partition has eight chains, balanced by
+length and stitched by location after global placement. The top has four
+chains of its own, ordered by clock domain with a lockup latch at each
+change. The 32 partition chains and the 4 top chains each have their own
+pair of top ports. Since the ASAP7 scan flop has an inverting output only,
+chains invert.
+
+9. Floorplan
+============
+
+9.1 Partition
+-------------
+
+The partition's outline is derived from its first synthesis
+(``runs/regfile_synth_sizing.rst``). The standard-cell area of 3,788 um2, with
+426 um2 of growth from the scan swap, a 6% placement allowance and 116 um2 of
+taps, gives 4,724 um2 of cells, which fill 56% of 8,503 um2. With the 12,449
+um2 of the eight macros the core is 20,952 um2. Utilization counts standard
+cells and taps over the core less the macros' footprints.
+
+The macros' pins all lie on one edge (M4), so the macros face the logic. The
+four lanes 8 to 15 macros form a row along the north edge and the four lanes
+0 to 7 macros a row along the south edge. Each row is two facing pairs (MY and
+R0) with an 8 um pin channel in each pair, so the row is 4 x 33.25 + 2 x 8 =
+149 um wide. An 8 um strip along the outer edge holds the ``ex_`` and ``wb_``
+registers, because the macros block M1 to M4 over their whole footprint and
+the 470 ps edge budget wants these registers at the pins. This fixes the
+width at 157.086 um and the height at 133.380 um. Macros are never turned by
+90 degrees.
+
+Collectors, scoreboard and selector fill the band between the rows, with the
+lanes 0 to 7 logic on its south side. The ``ex_``, ``wb_`` and ``seq_`` pins
+spread along the outer edge on M4 and M6 in lane order. The inner-edge pins
+sit in the middle 30 um of the east edge. Each pin channel allows cells up to
+15% of its area, because fuller channels blocked the macros' escape wires in
+the global-route trial (``runs/regfile_groute_trial.rst``).
+
+9.2 Top level
+-------------
+
+The die is a near-square rectangle with a vertical spine. Two partitions are
+stacked on each side with a channel of 5.05 um between them, which carries
+only top power. ``u_regfile0`` (south-west) and ``u_regfile1`` (north-west) are
+placed in R0, ``u_regfile2`` (south-east) and ``u_regfile3`` (north-east) in MY.
+The partitions' outer edges form the die's west and east edges, and each
+``smN_`` port lies on its partition pin at that edge.
+
+The spine is 32.4 um wide. Each type's four attribute-buffer macros stand as
+two facing pairs 24.7 um wide, which leaves a 3.6 um strip on each side for
+wires to the partition pins. The sensor sits at the die's centre with a 5 um
+halo that holds no cells and no M1 to M4 wires. The vertex buffer lies just
+south of it and the pixel buffer just north, so the four launch buses fan
+out around the halo and cross it on M5 to M7. The AXI block, the reset
+synchronizers and the stream input registers lie near the south edge, where
+their ports are.
+
+The table below gives the resulting sizes.
+
+==========================  ===================
+Item                        Value
+==========================  ===================
+Partition                   157.086 x 133.380 um
+Spine width                 32.4 um
+Channel between partitions  5.05 um
+Die                         346.572 x 271.890 um
+Aspect                      1.275
+==========================  ===================
+
+Partitions route on M1 to M6 and have their power pins on M6. The top routes
+signals up to M7, over the partitions on M7 only, and M8 and M9 carry power
+only.
+
+10. Port budgets
+================
+
+The outer edge of each partition takes the specification's 470 ps in each
+direction, as the top's ``smN_`` ports that sit on its pins do. The inner
+edge's budget is derived at the slow corner with 5% derates in the table
+below.
+
+====================================  ======  ===============================  ======
+Into the partition                    ps      Out of the partition             ps
+====================================  ======  ===============================  ======
+spine launch register clock-to-out    100     wire from pin to spine           90
+buffer into the top-level wire        70      release arbiter logic            270
+wire to the pin, 150 um, 1 repeater   90      spine register setup             21
+top tree against partition tree       50      tree skew                        50
+derates                               15      derates                          20
+total                                 325     total                            451
+====================================  ======  ===============================  ======
+
+The budgets round these up to 500 ps in and 600 ps out. The partition then
+has 641 ps from each inner pin to its input register and 541 ps from each
+output register to its pin, against about 150 ps needed for a buffer and a
+wire. The south-edge budgets are the specification's: 650 ps for the warp
+streams against ``core_clk`` and 1,060 ps for AXI against ``axi_clk``.
+
+11. Clock tree and power
+========================
+
+Each partition builds its own tree from ``core_clk`` at the middle of its
+inner edge. The top's ``core_clk`` tree runs up the spine from the south edge
+to the four partition clock pins, the attribute buffers and the spine
+registers, and is balanced against the partitions' insertion delay from
+their timing views. ``axi_clk`` gets its own tree near the AXI logic, delayed
+at its root to the core tree's latency at the spine registers, because AXI
+and core registers exchange data every cycle. ``sns_ref_clk`` gets a small
+tree near the sensor.
+
+The partition's grid runs on M1 to M6 with its power pins on M6. The top's
+grid runs M7, M8 and M9 straps and drops onto every partition's M6 straps.
+The package is modelled as one VDD and one VSS bump in every 50 um square,
+each a 16 um pad, and the top's IR analysis is fed at those pads on M9. The
+static drop of 3% per rail is shared as 2% for the top and 1% inside a
+partition, because the drops of the two levels add. The sensor's supply pins
+(M4) get their own stacked straps from M9, and their drop must stay under
+1%.
+
+The power used for IR analysis is listed below.
+
+==========================  ======  ========
+Source                      Count   Power
+==========================  ======  ========
+``fakeram7_64x256``         32      4 mW each
+``fakeregfile_128x64``      8       2 mW each
+sensor                      1       0.4 mW
+standard cells              --      from the sustained workload's activity
+==========================  ======  ========
+
+12. Verification
+================
+
+The interface specification and the SystemVerilog reference model
+(``model/hwd_ref_model.sv``) came before the RTL. The top-level testbench is
+self-checking against the model, with a sequencer and an execution-lane model
+for each multiprocessor and a sensor model, and was written from the
+specification. Its runs, the figures they print and the review findings
+they cover are listed in the design review.
+
+Targets that the sign-off command does not measure are held by the project's
+own scripts: utilization, keep-outs, pin sides, macro orientation, channel
+width, routing layers and scan chains of the placed partition
+(``scripts/check_floorplan.tcl``), and, once the design is routed, sensor
+halo and sensor IR drop, skew and insertion delay across levels, flat timing
+of both levels with every partition copy, the scan shift simulation through
+every chain and the four-state reset check.
