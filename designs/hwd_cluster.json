@@ -56,17 +56,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=operands",
-      "+test=launch_banks",
-      "+test=rebalance",
-      "+test=release_burst",
-      "+test=droop",
-      "+test=registers",
-      "+test=sensor_reset",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=random"
+      "+test=workload +seed=1",
+      "+test=operands +seed=2",
+      "+test=launch_banks +seed=3",
+      "+test=rebalance +seed=4",
+      "+test=release_burst +seed=5",
+      "+test=droop +seed=6",
+      "+test=registers +seed=7",
+      "+test=sensor_reset +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=axi_reset +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

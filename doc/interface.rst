@@ -234,7 +234,7 @@ A2      beat 0, rotated, registered in the spine's launch register
 A3      beat 0 registered at the partition's input
 A4      bank macro samples the beat 0 write
 A4+k    beat ``k`` written (``k`` = 0 to 7)
-A12     ``seq_start_valid`` high in the cycle after this edge
+A12     ``seq_start_valid`` rises, for one cycle
 ======  =================================================================
 
 Beat ``k`` carries register ``k mod 4`` of lanes ``8*(k div 4)`` to
