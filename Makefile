@@ -34,6 +34,10 @@ REGFILE_RTL       := $(sort $(wildcard rtl/regfile/*.sv)) \
 REGFILE_SDC       := sdc/hwd_regfile.func.sdc sdc/hwd_regfile.common.sdc
 REGFILE_FLOW      := flow/regfile/settings.tcl flow/regfile/views.tcl
 REGFILE_NETLIST   := $(REGFILE)/synth/hwd_regfile.v
+REGFILE_CORNERS   := flow/regfile/settings.tcl flow/regfile/corners.tcl
+REGFILE_VIEWS     := $(REGFILE)/views
+ROUTE_CORES       ?= $(NUM_CORES)
+SIGNOFF_CORES     ?= 8
 STD_FLAVORS       := RVT LVT SLVT
 STD_LIBS          := $(foreach vt,$(STD_FLAVORS), \
                        $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -76,6 +80,22 @@ $(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SD
 	$(call write_stamp)
 $(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pictures.tcl flow/regfile/pictures_view.tcl FORCE
 	$(call write_stamp)
+$(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/cts.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/gds.sha: $(REGFILE)/results/final.def flow/regfile/merge_gds.py FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/views.sha: $(REGFILE)/results/final.odb $(REGFILE_VIEWS)/sdc/hwd_regfile.func.sdc \
+                             $(REGFILE_VIEWS)/sdc/hwd_regfile.common.sdc $(REGFILE_CORNERS) flow/regfile/abstract.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/routed_picture.sha: $(REGFILE)/results/final.def flow/regfile/routed_picture.tcl \
+                                      flow/regfile/routed_picture_view.tcl FORCE
+	$(call write_stamp)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -107,6 +127,46 @@ $(REGFILE)/results/6_detail.odb: $(REGFILE)/stamps/detail_place.sha
 $(REGFILE)/results/7_groute.odb: $(REGFILE)/stamps/groute_trial.sha
 	$(call run_layout,flow/regfile/groute_trial.tcl,$(REGFILE)/logs/7_groute.log)
 
+$(REGFILE)/results/7_cts.odb: $(REGFILE)/stamps/cts.sha
+	$(call run_layout,flow/regfile/cts.tcl,$(REGFILE)/logs/7_cts.log)
+
+$(REGFILE)/results/8_groute.odb: $(REGFILE)/stamps/global_route.sha
+	$(call run_layout,flow/regfile/global_route.tcl,$(REGFILE)/logs/8_groute.log)
+
+$(REGFILE)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
+$(REGFILE)/results/9_route.odb: $(REGFILE)/stamps/detail_route.sha
+	$(call run_layout,flow/regfile/detail_route.tcl,$(REGFILE)/logs/9_route.log)
+
+$(REGFILE)/results/final.odb: $(REGFILE)/stamps/final.sha
+	$(call run_layout,flow/regfile/final.tcl,$(REGFILE)/logs/final.log)
+
+# The cells' layouts are merged into the routed DEF in a KLayout session.
+# The bank macros have no layout and stay empty cells.
+$(REGFILE)/results/final.gds: $(REGFILE)/stamps/gds.sha
+	klayout -zz -rd def_file=$(REGFILE)/results/final.def -rd gds_file=$@ \
+	    -rd platform_dir=$(PLATFORM_DIR) -rd empty_cells='fakeram7_.*' \
+	    -r flow/regfile/merge_gds.py > $(REGFILE)/logs/gds.log 2>&1 \
+	    || { tail -30 $(REGFILE)/logs/gds.log; exit 1; }
+
+# Hand-off views are timed without the input driver, which the top's own
+# drivers replace, and each corner is written in a session of its own.
+$(REGFILE_VIEWS)/sdc/%.sdc: sdc/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(REGFILE_VIEWS)/hwd_regfile_%.lib: export SDC_FILE = $(REGFILE_VIEWS)/sdc/hwd_regfile.func.sdc
+$(REGFILE_VIEWS)/hwd_regfile_%.lib: export VIEWS_DIR = $(REGFILE_VIEWS)
+$(REGFILE_VIEWS)/hwd_regfile_%.lib: $(REGFILE)/stamps/views.sha
+	VIEW_CORNER=$* $(call run_layout,flow/regfile/abstract.tcl,$(REGFILE)/logs/views_$*.log)
+
+$(REGFILE_VIEWS)/hwd_regfile.lef: $(REGFILE_VIEWS)/hwd_regfile_SS.lib ;
+
+runs/pictures/regfile_routed.png: $(REGFILE)/stamps/routed_picture.sha
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(REGFILE)/results REPORTS_DIR=$(abspath $(REGFILE)/reports) \
+	    openroad -threads $(NUM_CORES) -exit flow/regfile/routed_picture.tcl > $(REGFILE)/logs/routed_picture.log 2>&1 \
+	    || { tail -30 $(REGFILE)/logs/routed_picture.log; exit 1; }
+	convert -resize 900x $(REGFILE)/reports/routed.png $@
+
 # Each database is written with its DEF.
 $(REGFILE)/results/%.def: $(REGFILE)/results/%.odb ;
 $(REGFILE)/results/%.v: $(REGFILE)/results/%.odb ;
@@ -121,6 +181,7 @@ $(REGFILE)/reports/congestion.png: $(REGFILE)/stamps/pictures.sha
 # Targets
 # --------------------------------------------------------------------------
 .PHONY: synth-regfile floorplan-regfile place-regfile groute-regfile \
+        cts-regfile route-regfile final-regfile views-regfile signoff-regfile \
         ci-regfile equiv-regfile early-regfile check-floorplan-regfile \
         check-floorplan-bad-case
 
@@ -128,6 +189,15 @@ synth-regfile: $(REGFILE_NETLIST)
 floorplan-regfile: $(REGFILE)/results/3_scan.odb
 place-regfile: $(REGFILE)/results/6_detail.odb
 groute-regfile: $(REGFILE)/results/7_groute.odb $(REGFILE)/reports/congestion.png
+cts-regfile: $(REGFILE)/results/7_cts.odb
+route-regfile: $(REGFILE)/results/9_route.odb
+final-regfile: $(REGFILE)/results/final.odb $(REGFILE)/results/final.gds
+views-regfile: $(addprefix $(REGFILE_VIEWS)/hwd_regfile,.lef _SS.lib _TT.lib _FF.lib)
+
+# The whole sign-off of the routed partition. It takes many minutes and
+# empties its folder first, so only one runs at a time.
+signoff-regfile: $(REGFILE)/results/final.odb $(REGFILE)/results/final.gds
+	signoff run signoff/hwd_regfile.toml -j $(SIGNOFF_CORES) --out build/signoff/hwd_regfile
 
 # The flow through placement, with the checks that its stages make
 # (unconstrained ends, unmatched constraints, macros, supplies), then
@@ -177,7 +247,7 @@ include tools/cluster.mk
 # Checks
 # ==========================================================================
 # Each sign-off run gets its own folder, because a run empties it first.
-.PHONY: test bench-regfile bench-cluster
+.PHONY: test bench-regfile bench-cluster mutants-regfile mutants-cluster
 
 bench-regfile:
 	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_regfile.bench
@@ -185,7 +255,16 @@ bench-regfile:
 bench-cluster:
 	signoff run signoff/hwd_cluster.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_cluster.bench
 
-TEST_TARGETS := bench-regfile bench-cluster ci-regfile ci-cluster
+# Mutant runs repeat the bench many times, so they get more cores.
+MUTANT_CORES ?= 8
+
+mutants-regfile:
+	signoff run signoff/hwd_regfile.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/hwd_regfile.mutants
+
+mutants-cluster:
+	signoff run signoff/hwd_cluster.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/hwd_cluster.mutants
+
+TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster
 
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)

@@ -55,7 +55,7 @@ The ASAP7 platform is read from the installed flow scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: bench of both levels under `signoff`, both flows through placement with their checks, equivalence, floorplan check, early sign-off |
+| `make test` | the checks that CI runs: bench and mutants of both levels under `signoff`, both flows through placement with their checks, equivalence, floorplan check, early sign-off |
 | `make place-regfile` | partition from synthesis to legal placement |
 | `make groute-regfile` | partition global-route trial and congestion picture |
 | `make place-cluster` | top level through legal placement, with the partition's placed abstract |
