@@ -127,9 +127,10 @@ place-cluster: $(CLUSTER)/results/6_detail.odb
 picture-cluster: $(CLUSTER)/reports/placement.png
 
 # The flow through global placement and scan stitching, with the checks that
-# its stages make, then the early sign-off on that layout.
+# its stages make, then the floorplan check on the legal placement and the
+# early sign-off on the stitched layout.
 ci-cluster: $(CLUSTER)/results/5_stitch.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) early-cluster CLUSTER_EARLY=$(CLUSTER)/results/5_stitch.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-cluster check-floorplan-cluster-bad-case early-cluster CLUSTER_EARLY=$(CLUSTER)/results/5_stitch.def
 
 CLUSTER_EARLY ?= $(CLUSTER)/results/6_detail.def
 
