@@ -264,6 +264,27 @@ mutants-regfile:
 mutants-cluster:
 	signoff run signoff/hwd_cluster.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/hwd_cluster.mutants
 
+.PHONY: check-floorplan-cluster check-floorplan-cluster-bad-case
+
+# The check reads the legal placement, because global placement still leaves
+# cells in the sensor's halo until the legalizer clears them.
+check-floorplan-cluster: $(CLUSTER)/results/6_detail.def $(CLUSTER_VIEWS)/hwd_regfile.lef
+	tclsh scripts/check_floorplan_cluster.tcl $^
+
+# The checker must reject a layout with a turned partition, a cell in the
+# sensor's halo and a missing top chain. The target passes only when exactly
+# those three checks fail and the rest of the layout passes.
+check-floorplan-cluster-bad-case: $(CLUSTER_VIEWS)/hwd_regfile.lef
+	@mkdir -p build
+	@tclsh scripts/check_floorplan_cluster.tcl tests/cases/check_floorplan_cluster_bad.def $< \
+	    > build/check_floorplan_cluster_bad.log 2>&1; \
+	status=$$?; cat build/check_floorplan_cluster_bad.log; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' build/check_floorplan_cluster_bad.log | sort | xargs); \
+	if [ $$status -ne 1 ] || [ "$$failed" != "partitions scan_chains sensor_halo" ] \
+	        || ! grep -qx 'FLOORPLAN CHECK FAILED (3)' build/check_floorplan_cluster_bad.log; then \
+	    echo "the cluster floorplan check missed the faults of the bad case"; exit 1; fi; \
+	echo "the cluster floorplan check rejects the bad case"
+
 TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster
 
 test:
