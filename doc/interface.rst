@@ -369,6 +369,11 @@ still to read. Registers r0 to r3 of a launched warp hold its attributes in
 the lanes that its mask sets. Attribute lanes outside the mask and registers
 r4 to r31 are undefined until written.
 
+Operations issue from the warps' buffers by a two-level round robin: warps
+0 to 3 and warps 4 to 7 form two groups, served in turn, and inside a group
+the warps are served in turn. A warp whose oldest operation is held is
+skipped, so every warp with an operation that can issue gets its turn.
+
 The bank scheduler serves one access per bank per cycle in this order: a
 launch beat, the oldest writeback waiting for that bank, then operand reads
 of the oldest operation first. A writeback lands in its bank, at the latest,

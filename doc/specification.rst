@@ -331,3 +331,33 @@ width, routing layers and scan chains of the placed partition
 halo and sensor IR drop, skew and insertion delay across levels, flat timing
 of both levels with every partition copy, the scan shift simulation through
 every chain and the four-state reset check.
+
+12.1 Known weaknesses of the testbench
+-------------------------------------
+
+The mutant runs of the sign-off command leave the survivors listed below,
+which no short test of the current bench catches.
+
+====================================  =========================================
+Survivor                              Reason
+====================================  =========================================
+bit 31 of ``PIX_LAUNCHES``            needs 2^31 pixel allocations
+``test_mode`` on the AXI access       shows only with ``test_mode`` at 1 and
+clock gate                            ``scan_en`` at 0, a state that neither
+                                      mode uses
+pixel queue second push at entry 6    changes no output: the written entry is
+                                      past the tail and rewritten before use
+bank macro enables stuck at 1         extra reads of an idle bank whose data
+(partition draw)                      no collector takes
+scoreboard clear-row compare          needs an operation in the input
+(partition draw)                      register inside a one-cycle window
+selector ready after a pop from a     one idle cycle after a stall; no rate is
+full buffer (partition draw)          specified outside a conflict-free stream
+writeback queue age and credit bits   need the queue near four entries, which
+(partition draw)                      the issue credit prevents in the runs
+``lnch_ready`` stuck at 1 (partition  the spine allocates nothing in the first
+draw)                                 cycles after a reset
+====================================  =========================================
+
+The partition's draw therefore catches 24 of 30 mutants over all modules,
+below the bar of 85%, and stands in the pending list.

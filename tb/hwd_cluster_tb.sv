@@ -359,6 +359,21 @@ module hwd_cluster_tb;
       beat0_read_edge[k][e] = -1;
   end
 
+  function automatic int bank_of(string path, output bit high);
+    high = 1'b0;
+    for (int i = 0; i + 9 < path.len(); i++)
+      if (path.substr(i, i + 8) == "u_ram_hig")
+        high = 1'b1;
+    for (int i = 0; i + 6 < path.len(); i++)
+      if (path.substr(i, i + 5) == "u_bank") begin
+        byte character;
+        character = path.getc(i + 6);
+        if (character >= "0" && character <= "3")
+          return character - "0";
+      end
+    return -1;
+  endfunction
+
   function automatic int partition_of(string path);
     for (int i = 0; i + 9 < path.len(); i++)
       if (path.substr(i, i + 8) == "u_regfile") begin
@@ -375,15 +390,24 @@ module hwd_cluster_tb;
   // because Verilator truncates them to whole nanoseconds.
   function automatic void process_accesses();
     longint edge_index;
+    int     half_row [PARTITIONS][4][2];
     edge_index = env.edge_now();
+    foreach (half_row[p, b, h])
+      half_row[p][b][h] = -1;
     while (hwd_mem_monitor_pkg::accesses.size() > 0) begin
       hwd_mem_monitor_pkg::access_t access;
       int p;
       access = hwd_mem_monitor_pkg::accesses.pop_front();
       p = partition_of(access.instance_name);
       if (p >= 0) begin
-        if (access.write)
+        if (access.write) begin
+          int bank;
+          bit high;
           bank_writes[p].push_back('{edge_index, int'(access.address)});
+          bank = bank_of(access.instance_name, high);
+          if (bank >= 0)
+            half_row[p][bank][high] = int'(access.address);
+        end
       end
       else if (access.write) begin
         if (env.calibrating_kind >= 0) begin
@@ -405,6 +429,11 @@ module hwd_cluster_tb;
     foreach (bank_writes[p])
       while (bank_writes[p].size() > 0 && bank_writes[p][0].edge_index < edge_index - 48)
         void'(bank_writes[p].pop_front());
+
+    // A launch beat writes one half of a bank and a writeback both.
+    foreach (half_row[p, b])
+      if (half_row[p][b][0] >= 0 && half_row[p][b][0] == half_row[p][b][1])
+        env.writeback_landed(p, b, half_row[p][b][0]);
   endfunction
 
   // The beat 0 read is at A1, one edge after the allocation, and beats 0
@@ -891,6 +920,7 @@ module hwd_cluster_tb;
 
   function automatic void core_reset_assert();
     core_rst_n = 1'b0;
+    env.clear_writebacks();
     env.core_reset.fall(env.now_ps());
     env.core_generation++;
     env.model.core_reset();
@@ -1171,12 +1201,81 @@ module hwd_cluster_tb;
     longint first_ex [PARTITIONS];
     longint last_ex [PARTITIONS];
 
-    // conflict-free window with a warp in every slot
     foreach (env.latency_min[p]) begin
       env.latency_min[p] = 6;
       env.latency_max[p] = 6;
       env.issue_gap[p]   = 0;
     end
+
+    // conflict-free windows with one and with two warps in a partition
+    for (int per_partition = 1; per_partition <= 2; per_partition++) begin
+      int matched;
+      warps.delete();
+      for (int i = 0; i < PARTITIONS * per_partition; i++)
+        warps.push_back(submit(VERTEX, 16, PROFILE_CONFLICT_FREE, 160, HOLD_START));
+      foreach (warps[i])
+        wait_started(warps[i], 400, "few-warp window");
+      edges(20);
+      env.window_start = env.edge_now() + 30;
+      env.window_end   = env.window_start + 100;
+      foreach (warps[i])
+        warps[i].release_hold();
+      edges(140);
+      matched = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int count, cycles;
+        count = 0;
+        foreach (warps[i])
+          if (warps[i].partition == p)
+            count++;
+        if (count != per_partition)
+          continue;
+        matched++;
+        cycles = int'(env.window_end - env.window_start + 1);
+        $display("INFO operands: sm%0d sent %0d operations of %0d warps in a %0d-cycle conflict-free window",
+                 p, env.window_operations[p], per_partition, cycles);
+        if (env.window_operations[p] != cycles)
+          fail($sformatf("sm%0d delivered %0d operations of %0d warps in %0d conflict-free cycles, expected one every cycle",
+                         p, env.window_operations[p], per_partition, cycles));
+      end
+      if (matched == 0)
+        fail($sformatf("few-warp window: no partition got exactly %0d warps", per_partition));
+      env.window_start = -1;
+      foreach (env.window_operations[p])
+        env.window_operations[p] = 0;
+      foreach (env.window_warp_operations[p, w])
+        env.window_warp_operations[p][w] = 0;
+      drain(2000, "few-warp window");
+    end
+
+    // Operations sent to an idle partition after gaps of any length have
+    // nothing to wait for, so each takes the same time to reach ex_.
+    foreach (env.issue_gap[p]) begin
+      env.latency_min[p] = 1;
+      env.latency_max[p] = 3;
+      env.issue_gap[p]   = 95;
+    end
+    env.clear_isolated();
+    for (int i = 0; i < PARTITIONS; i++)
+      void'(submit(VERTEX, 16, PROFILE_CONFLICT_FREE, 40, 32'hFFFF_FFFF));
+    drain(4000, "operations after idle gaps");
+    foreach (env.isolated_count[p]) begin
+      $display("INFO operands: sm%0d took %0d operations while idle, %0d to %0d cycles to ex_", p,
+               env.isolated_count[p], env.isolated_fastest[p], env.isolated_slowest[p]);
+      if (env.isolated_slowest[p] != env.isolated_fastest[p])
+        fail($sformatf("sm%0d: operations sent to an idle partition took %0d to %0d cycles to ex_",
+                       p, env.isolated_fastest[p], env.isolated_slowest[p]));
+    end
+    if (env.isolated_count.sum() < 40)
+      fail($sformatf("only %0d operations were sent to an idle partition", env.isolated_count.sum()));
+    foreach (env.issue_gap[p]) begin
+      env.latency_min[p] = 6;
+      env.latency_max[p] = 6;
+      env.issue_gap[p]   = 0;
+    end
+
+    // conflict-free window with a warp in every slot
+    warps.delete();
     submit_spaced(VERTEX, WARPS * PARTITIONS / 2, 12, 0, warps, PROFILE_CONFLICT_FREE, 40, HOLD_START);
     submit_spaced(PIXEL, WARPS * PARTITIONS / 2, 12, 6, warps, PROFILE_CONFLICT_FREE, 40, HOLD_START);
     foreach (warps[i])
@@ -1199,6 +1298,41 @@ module hwd_cluster_tb;
     env.window_start = -1;
     drain(2000, "operand window");
 
+    // Both sources of every operation in bank 0, so issue is slower than
+    // the sequencer and every warp keeps two operations waiting. The round
+    // robin over both warp groups then gives each warp an eighth of the
+    // issues.
+    warps.delete();
+    foreach (env.window_operations[p])
+      env.window_operations[p] = 0;
+    foreach (env.window_warp_operations[p, w])
+      env.window_warp_operations[p][w] = 0;
+    submit_spaced(VERTEX, WARPS * PARTITIONS / 2, 12, 0, warps, PROFILE_SHARED_BANK, 40, HOLD_START);
+    submit_spaced(PIXEL, WARPS * PARTITIONS / 2, 12, 6, warps, PROFILE_SHARED_BANK, 40, HOLD_START);
+    foreach (warps[i])
+      wait_started(warps[i], 2000, "issue contention");
+    edges(20);
+    env.window_start = env.edge_now() + 30;
+    env.window_end   = env.window_start + 150;
+    foreach (warps[i])
+      warps[i].release_hold();
+    edges(220);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      string counts;
+      counts = "";
+      for (int w = 0; w < WARPS; w++)
+        counts = {counts, $sformatf(" %0d", env.window_warp_operations[p][w])};
+      $display("INFO operands: sm%0d issued%s operations of warps 0 to 7 under issue contention", p, counts);
+      for (int w = 0; w < WARPS; w++)
+        if (env.window_warp_operations[p][w] * 2 * WARPS < env.window_operations[p])
+          fail($sformatf("sm%0d warp %0d issued %0d of %0d operations under issue contention, under half its round-robin share",
+                         p, w, env.window_warp_operations[p][w], env.window_operations[p]));
+      if (env.window_operations[p] < 40)
+        fail($sformatf("sm%0d issued only %0d operations under issue contention", p, env.window_operations[p]));
+    end
+    env.window_start = -1;
+    drain(3000, "issue contention");
+
     // mul r8, r1, r5 then mov r5, r2 against writebacks into the same bank
     warps.delete();
     foreach (env.latency_min[p]) begin
@@ -1215,6 +1349,22 @@ module hwd_cluster_tb;
       warps.push_back(submit(i % 2 ? PIXEL : VERTEX, 1 + env.random.below(16), PROFILE_RANDOM, 16, 32'hFFFF_FFFF));
     end
     drain(6000, "ordering hazards");
+
+    // Every slot busy with writebacks and reads of r0 to r3. The sequencer
+    // leaves gaps, so that most operations meet the pending writebacks of
+    // other warps as they arrive rather than after waiting in the buffer.
+    foreach (env.latency_min[p]) begin
+      env.latency_min[p] = 1;
+      env.latency_max[p] = 12;
+      env.issue_gap[p]   = 80;
+    end
+    for (int i = 0; i < WARPS * PARTITIONS / 2; i++) begin
+      void'(submit(VERTEX, 16, PROFILE_ATTRIBUTE_HAZARD, 48, 32'hFFFF_FFFF));
+      void'(submit(PIXEL, 16, PROFILE_ATTRIBUTE_HAZARD, 48, 32'hFFFF_FFFF));
+    end
+    drain(8000, "attribute register hazards");
+    foreach (env.issue_gap[p])
+      env.issue_gap[p] = 0;
 
     // stores and exits without a destination
     for (int i = 0; i < 40; i++) begin
@@ -1299,6 +1449,65 @@ module hwd_cluster_tb;
       if (loaders[i].executed == 0 || loaders[i].done)
         fail($sformatf("launch bank test: loader %s was not running during the bursts", loaders[i].name()));
     drain(4000, "launch banks");
+
+    for (int target = 0; target < PARTITIONS; target++)
+      queue_behind_launches(target);
+  endtask
+
+  // Writebacks stream into one bank of the target partition while vertex
+  // warps launch back to back into it, so several wait in the queue for
+  // that bank and must still land oldest first.
+  task automatic queue_behind_launches(int target);
+    logic [31:0] value;
+    logic [1:0]  response;
+    Warp         held [$];
+    Warp         loaders [$];
+    Warp         burst [$];
+    int          free_vertex;
+
+    env.loaded_bank = env.random.below(4);
+    axi_read(ADDR_SLOTS, value, response);
+    submit_spaced(VERTEX, value[21:16], 12, 0, held);
+    submit_spaced(PIXEL, value[29:24], 12, 6, held, PROFILE_BY_PARTITION, 40, HOLD_START);
+    foreach (held[i])
+      if (held[i].kind == PIXEL)
+        held[i].partition_profile[target] = PROFILE_ONE_BANK;
+    foreach (held[i])
+      wait_started(held[i], 1200, "queue behind launches setup");
+    edges(10);
+
+    free_vertex = 0;
+    foreach (held[i])
+      if (held[i].partition == target) begin
+        if (held[i].kind == VERTEX) begin
+          held[i].release_hold();
+          free_vertex++;
+        end
+        else
+          loaders.push_back(held[i]);
+      end
+    foreach (held[i])
+      if (held[i].partition == target && held[i].kind == VERTEX)
+        wait_done(held[i], 200, "queue behind launches setup");
+    edges(20);
+    foreach (loaders[i])
+      loaders[i].release_hold();
+    edges(12);
+
+    for (int i = 0; i < free_vertex; i++)
+      burst.push_back(submit(VERTEX, 1, PROFILE_EXIT_ONLY, 1, 32'hFFFF_FFFF));
+    foreach (burst[i])
+      wait_done(burst[i], 400, "queue behind launches");
+    foreach (burst[i])
+      if (burst[i].partition != target)
+        fail($sformatf("queue behind launches: %s went to sm%0d, expected sm%0d", burst[i].name(),
+                       burst[i].partition, target));
+    $display("INFO launch banks: %0d launches into sm%0d beside %0d loaders of bank %0d", free_vertex, target,
+             loaders.size(), env.loaded_bank);
+    if (free_vertex == 0 || loaders.size() == 0)
+      fail($sformatf("queue behind launches: sm%0d got %0d vertex and %0d pixel slots", target, free_vertex,
+                     loaders.size()));
+    drain(4000, "queue behind launches");
   endtask
 
   // ==========================================================================
@@ -1558,6 +1767,24 @@ module hwd_cluster_tb;
     end
     drain(3000, "pixel release against a move");
     check_slots("pixel release against a move drained");
+
+    // Every free slot is taken once more, so a slot that the sweep lost or
+    // queued twice shows up as a launch into a busy slot or a warp left over.
+    begin
+      logic [31:0] value;
+      logic [1:0]  response;
+      Warp         fill [$];
+      axi_read(ADDR_SLOTS, value, response);
+      submit_spaced(VERTEX, value[5:0], 20, 0, fill);
+      submit_spaced(PIXEL, value[13:8], 20, 10, fill);
+      foreach (fill[i])
+        wait_started(fill[i], 800, "every free slot taken");
+      edges(20);
+      check_slots("every free slot taken");
+      if (value[5:0] + value[13:8] != SLOT_COUNT)
+        fail($sformatf("pixel release against a move: SLOTS %s after the drain", slots_text(value)));
+      drain(3000, "every free slot taken");
+    end
   endtask
 
   // ==========================================================================
@@ -2244,6 +2471,34 @@ module hwd_cluster_tb;
       wait_reading(20, "reading after a swept AXI reset");
       expect_read(ADDR_SNS_TEMP, {23'd0, 1'b1, 8'(8'h20 + offset)}, 32'h1FF, "SNS_TEMP after a swept AXI reset");
     end
+
+    // A reading whose handshake reaches the AXI end during an AXI reset is
+    // dropped. The port falls half a reference cycle after the reading, so
+    // the reset acts before the handshake gets there.
+    hwd_sensor_stim_pkg::reading_period = 8;
+    hwd_sensor_stim_pkg::temperature    = 8'h3C;
+    wait_reading(20, "reading before an AXI reset");
+    expect_read(ADDR_SNS_TEMP, 32'h13C, 32'h1FF, "SNS_TEMP before a reading cut by an AXI reset");
+    hwd_sensor_stim_pkg::temperature = 8'hA5;
+    begin
+      int unsigned sent;
+      sent = hwd_sensor_stim_pkg::readings_sent;
+      while (hwd_sensor_stim_pkg::readings_sent == sent)
+        @(negedge sns_ref_clk);
+    end
+    hwd_sensor_stim_pkg::reading_period = 100000;
+    axi_reset_assert();
+    repeat (12)
+      @(posedge axi_clk);
+    random_phase();
+    axi_reset_release();
+    repeat (12)
+      @(posedge sns_ref_clk);
+    expect_read(ADDR_SNS_TEMP, 32'h13C, 32'h1FF, "SNS_TEMP after a reading cut by an AXI reset");
+    hwd_sensor_stim_pkg::reading_period = 8;
+    wait_reading(20, "reading after a reading cut by an AXI reset");
+    expect_read(ADDR_SNS_TEMP, 32'h1A5, 32'h1FF, "SNS_TEMP after the next reading");
+
     edges(200);
     drain(4000, "AXI reset");
   endtask
@@ -2382,6 +2637,9 @@ module hwd_cluster_tb;
                      env.model.registers.sensor_control));
     if (unknown_attribute_reads > 0)
       $display("INFO %0d attribute reads before the macros were identified", unknown_attribute_reads);
+    $display("INFO %0d of %0d writebacks seen landing in their banks", env.writebacks_landed, env.writebacks_taken);
+    if (env.writebacks_taken > 0 && env.writebacks_landed == 0)
+      fail("no writeback was seen landing in a bank, so their order went unchecked");
     if (axi_writes_taken != axi_write_responses + axi_writes_cut)
       fail($sformatf("%0d AXI writes taken, %0d answered and %0d cut by an AXI reset", axi_writes_taken,
                      axi_write_responses, axi_writes_cut));

@@ -54,11 +54,19 @@ module hwd_sm_agent (
     bit           stale;
   endclass
 
+  typedef struct {
+    longint edge_index;
+    bit     isolated;
+  } taken_t;
+
   Warp         active [WARPS];
   Result       results [$];
   Result       presented;
   int          next_pick;
   int          generation;
+  taken_t      taken [WARPS][$];
+  int          in_flight;
+  longint      busy_edge;
 
   initial begin
     seq_op_valid     = 1'b0;
@@ -76,6 +84,8 @@ module hwd_sm_agent (
     presented        = null;
     next_pick        = 0;
     generation       = 0;
+    in_flight        = 0;
+    busy_edge        = 0;
     foreach (active[w])
       active[w] = null;
   end
@@ -85,6 +95,9 @@ module hwd_sm_agent (
       active[w] = null;
     foreach (results[i])
       results[i].stale = 1'b1;
+    foreach (taken[w])
+      taken[w].delete();
+    in_flight  = 0;
     generation = env.core_generation;
   endfunction
 
@@ -128,8 +141,10 @@ module hwd_sm_agent (
       // ----------------------------------------------------------------------
 
       if (wb_valid && wb_ready === 1'b1 && presented != null) begin
+        busy_edge = edge_index;
         if (!presented.stale && !env.partition_unjudged(edge_index)) begin
           env.model.writeback_taken(partition, presented.warp_index, presented.dst, presented.warp);
+          env.writeback_taken(partition, presented.warp_index, presented.dst);
         end
         results.delete(find_result(presented));
         presented = null;
@@ -163,6 +178,9 @@ module hwd_sm_agent (
             env.model.operation_taken(partition, seq_op_warp, warp.instructions[warp.issued]);
           else
             fail($sformatf("sm%0d took an operation the sequencer did not mean to send", partition));
+          taken[seq_op_warp].push_back('{edge_index, in_flight == 0 && results.size() == 0 && presented == null &&
+                                         edge_index - busy_edge >= 12});
+          in_flight++;
         end
 
         // --------------------------------------------------------------------
@@ -171,8 +189,19 @@ module hwd_sm_agent (
 
         if (ex_valid === 1'b1) begin
           Warp warp;
-          if (env.window_start >= 0 && edge_index >= env.window_start && edge_index <= env.window_end)
+          busy_edge = edge_index;
+          if (!$isunknown(ex_warp) && taken[ex_warp].size() > 0) begin
+            taken_t operation;
+            operation = taken[ex_warp].pop_front();
+            in_flight--;
+            if (operation.isolated)
+              env.note_isolated_latency(partition, int'(edge_index - operation.edge_index));
+          end
+          if (env.window_start >= 0 && edge_index >= env.window_start && edge_index <= env.window_end) begin
             env.window_operations[partition]++;
+            if (!$isunknown(ex_warp))
+              env.window_warp_operations[partition][ex_warp]++;
+          end
           warp = env.model.execution_seen(partition, ex_warp, ex_code, ex_dst, ex_dst_valid, ex_exit,
                                           ex_opa, ex_opb, edge_index);
           if (warp != null && ex_dst_valid === 1'b1) begin

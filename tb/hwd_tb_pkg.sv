@@ -123,6 +123,7 @@ package hwd_tb_pkg;
     int unsigned  program_max;
     int unsigned  war_percent;
     int unsigned  no_write_percent;
+    int           loaded_bank;
 
     // sequencer and lanes
     int unsigned  latency_min [PARTITIONS];
@@ -140,6 +141,17 @@ package hwd_tb_pkg;
     longint       window_start;
     longint       window_end;
     int unsigned  window_operations [PARTITIONS];
+    int unsigned  window_warp_operations [PARTITIONS][WARPS];
+
+    // rows of writebacks taken and not yet written, per partition and bank
+    int           writeback_rows [PARTITIONS][4][$];
+    int unsigned  writebacks_taken;
+    int unsigned  writebacks_landed;
+
+    // latency of operations sent to an idle partition
+    int unsigned  isolated_count [PARTITIONS];
+    int           isolated_fastest [PARTITIONS];
+    int           isolated_slowest [PARTITIONS];
 
     function new(string test, int unsigned seed, longint period_ps);
       this.test      = test;
@@ -167,6 +179,7 @@ package hwd_tb_pkg;
       program_max       = 16;
       war_percent       = 20;
       no_write_percent  = 10;
+      loaded_bank       = 0;
       foreach (latency_min[p]) begin
         latency_min[p] = 6;
         latency_max[p] = 6;
@@ -179,6 +192,51 @@ package hwd_tb_pkg;
       window_end           = -1;
       foreach (window_operations[p])
         window_operations[p] = 0;
+      foreach (window_warp_operations[p, w])
+        window_warp_operations[p][w] = 0;
+      clear_isolated();
+      writebacks_taken  = 0;
+      writebacks_landed = 0;
+    endfunction
+
+    function void writeback_taken(int partition, int warp_index, int dst);
+      writeback_rows[partition][(dst + warp_index) % 4].push_back(8 * warp_index + dst / 4);
+      writebacks_taken++;
+    endfunction
+
+    function void clear_writebacks();
+      foreach (writeback_rows[p, b])
+        writeback_rows[p][b].delete();
+    endfunction
+
+    // A writeback passed by a younger one of its bank fails, and one that is
+    // not found is left alone, because a core reset may drop it.
+    function void writeback_landed(int partition, int bank, int row);
+      foreach (writeback_rows[partition][bank][i])
+        if (writeback_rows[partition][bank][i] == row) begin
+          if (i > 0)
+            fail($sformatf("sm%0d bank %0d: writeback to row %0d landed before %0d older ones of that bank",
+                           partition, bank, row, i));
+          writebacks_landed++;
+          writeback_rows[partition][bank].delete(i);
+          return;
+        end
+    endfunction
+
+    function void clear_isolated();
+      foreach (isolated_count[p]) begin
+        isolated_count[p]   = 0;
+        isolated_fastest[p] = -1;
+        isolated_slowest[p] = -1;
+      end
+    endfunction
+
+    function void note_isolated_latency(int partition, int cycles);
+      isolated_count[partition]++;
+      if (isolated_fastest[partition] < 0 || cycles < isolated_fastest[partition])
+        isolated_fastest[partition] = cycles;
+      if (cycles > isolated_slowest[partition])
+        isolated_slowest[partition] = cycles;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -301,15 +359,17 @@ package hwd_tb_pkg;
       end
     endfunction
 
-    // Two sources and the writeback in three different banks (0, 1, 2)
+    // Sources in banks 0 and 1 and the writeback in bank 2 or 3. The 14
+    // destinations are used in turn, so no operation waits for one of the
+    // ten before it.
     function void conflict_free_program(Warp warp, int warp_index, int unsigned length);
       int source_a, source_b, base;
       source_a = (4 - warp_index % 4) % 4;
       source_b = (5 - warp_index % 4) % 4;
-      base     = (6 - warp_index % 4) % 4;
       for (int unsigned i = 0; i < length; i++) begin
         int dst;
-        dst = base + 4 * (1 + i % 7);
+        base = (6 + i % 2 - warp_index % 4) % 4;
+        dst  = base + 4 * (1 + (i / 2) % 7);
         warp.instructions.push_back(make_operation(6'(random.next()), source_a, source_b, dst,
                                               i != length - 1, i == length - 1));
       end
@@ -325,6 +385,42 @@ package hwd_tb_pkg;
         dst  = (bank - warp_index % 4 + 8) % 4 + 4 * random.between(1, 7);
         warp.instructions.push_back(make_operation(6'(random.next()), random.below(4), random.below(4), dst,
                                               1'b1, i == length - 1));
+      end
+    endfunction
+
+    // Both sources in bank 0 on different rows, writebacks as above
+    function void shared_bank_program(Warp warp, int warp_index, int unsigned length);
+      int source;
+      source = (4 - warp_index % 4) % 4;
+      for (int unsigned i = 0; i < length; i++) begin
+        int base;
+        base = (6 + i % 2 - warp_index % 4) % 4;
+        warp.instructions.push_back(make_operation(6'(random.next()), source, source + 4 * (1 + i % 7),
+                                              base + 4 * (1 + (i / 2) % 7), i != length - 1, i == length - 1));
+      end
+    endfunction
+
+    // Every writeback into one bank, with sources in two others
+    function void one_bank_program(Warp warp, int warp_index, int unsigned length);
+      int offset;
+      offset = (loaded_bank - warp_index % 4 + 4) % 4;
+      for (int unsigned i = 0; i < length; i++)
+        warp.instructions.push_back(make_operation(6'(random.next()), (offset + 1) % 4, (offset + 2) % 4,
+                                              offset + 4 * (1 + i % 7), 1'b1, i == length - 1));
+    endfunction
+
+    // Sources and destinations in r0 to r3, each operation reading the
+    // result of the one before, so that the warps of a partition wait on
+    // writebacks to the same rows of their banks.
+    function void attribute_hazard_program(Warp warp, int unsigned length);
+      int previous;
+      previous = random.below(4);
+      for (int unsigned i = 0; i < length; i++) begin
+        int dst;
+        dst = random.below(4);
+        warp.instructions.push_back(make_operation(6'(random.next()), previous, random.below(4), dst, 1'b1,
+                                              i == length - 1));
+        previous = dst;
       end
     endfunction
 
@@ -360,12 +456,15 @@ package hwd_tb_pkg;
       if (profile == PROFILE_BY_PARTITION)
         profile = profile_e'(warp.partition_profile[partition]);
       case (profile)
-        PROFILE_RANDOM:         random_program(warp, warp.length, war_percent, no_write_percent);
-        PROFILE_CONFLICT_FREE:  conflict_free_program(warp, warp_index, warp.length);
-        PROFILE_BANK_PRESSURE:  bank_pressure_program(warp, warp_index, warp.length);
-        PROFILE_HAZARD:         hazard_program(warp, warp.length);
-        PROFILE_NO_DESTINATION: random_program(warp, warp.length, war_percent, 60);
-        default:                warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
+        PROFILE_RANDOM:           random_program(warp, warp.length, war_percent, no_write_percent);
+        PROFILE_CONFLICT_FREE:    conflict_free_program(warp, warp_index, warp.length);
+        PROFILE_BANK_PRESSURE:    bank_pressure_program(warp, warp_index, warp.length);
+        PROFILE_HAZARD:           hazard_program(warp, warp.length);
+        PROFILE_NO_DESTINATION:   random_program(warp, warp.length, war_percent, 60);
+        PROFILE_ONE_BANK:         one_bank_program(warp, warp_index, warp.length);
+        PROFILE_ATTRIBUTE_HAZARD: attribute_hazard_program(warp, warp.length);
+        PROFILE_SHARED_BANK:      shared_bank_program(warp, warp_index, warp.length);
+        default:                  warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
       endcase
       if (warp.hold_at == 32'hFFFF_FFFE)
         warp.hold_at = warp.instructions.size() - 1;
