@@ -38,6 +38,7 @@ REGFILE_CORNERS   := flow/regfile/settings.tcl flow/regfile/corners.tcl
 REGFILE_VIEWS     := $(REGFILE)/views
 ROUTE_CORES       ?= $(NUM_CORES)
 SIGNOFF_CORES     ?= 8
+SIGNOFF_FLAGS     ?=
 STD_FLAVORS       := RVT LVT SLVT
 STD_LIBS          := $(foreach vt,$(STD_FLAVORS), \
                        $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -197,7 +198,7 @@ views-regfile: $(addprefix $(REGFILE_VIEWS)/hwd_regfile,.lef _SS.lib _TT.lib _FF
 # The whole sign-off of the routed partition. It takes many minutes and
 # empties its folder first, so only one runs at a time.
 signoff-regfile: $(REGFILE)/results/final.odb $(REGFILE)/results/final.gds
-	signoff run signoff/hwd_regfile.toml -j $(SIGNOFF_CORES) --out build/signoff/hwd_regfile
+	signoff run signoff/hwd_regfile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hwd_regfile
 
 # The flow through placement, with the checks that its stages make
 # (unconstrained ends, unmatched constraints, macros, supplies), then

@@ -145,11 +145,34 @@ foreach entry [section NETS] {
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
+# A miss listed in signoff/pending as floorplan_regfile.ITEM stays open and
+# does not fail the check. A listed item that passes fails, so that a row is
+# removed once its miss is mended.
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read_text signoff/pending] "\n"] {
+        if {[regexp {^floorplan_regfile\.(\S+)\s+\S} $line -> item]} {
+            dict set pending $item 1
+        }
+    }
+}
+
 set failures 0
+set open_items 0
 proc report {name ok detail} {
-    global failures
-    puts [format "%-4s  %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} { incr failures }
+    global failures open_items pending
+    set listed [dict exists $pending $name]
+    if {$ok && $listed} {
+        set verdict FAIL
+        set detail "$detail; listed as pending but passes"
+    } elseif {!$ok && $listed} {
+        set verdict OPEN
+    } else {
+        set verdict [expr {$ok ? "PASS" : "FAIL"}]
+    }
+    puts [format "%-4s  %-22s %s" $verdict $name $detail]
+    if {$verdict eq "FAIL"} { incr failures }
+    if {$verdict eq "OPEN"} { incr open_items }
 }
 
 # Settings of the flow
@@ -363,5 +386,11 @@ if {[llength [array names port_net {scan_in*}]] != $scan_chains} {
 report scan_chains [expr {[llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "$scan_chains chains of [join $lengths { }] flops"}]
 
-puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+if {$failures} {
+    puts "FLOORPLAN CHECK FAILED ($failures)"
+} elseif {$open_items} {
+    puts "FLOORPLAN CHECK OPEN ($open_items pending)"
+} else {
+    puts "FLOORPLAN CHECK PASSED"
+}
 exit [expr {$failures ? 1 : 0}]

@@ -65,7 +65,7 @@ set macro_area  [expr {8 * $macro_width * $macro_height}]
 # Macro columns behind the outer strip
 set macro_x [list [snap_up $outer_strip_um $site_width]]
 lappend macro_x [snap_up [expr {[lindex $macro_x 0] + $macro_width + $pin_channel_um}] $site_width]
-lappend macro_x [snap_up [expr {[lindex $macro_x 1] + $macro_width}] $site_width]
+lappend macro_x [snap_up [expr {[lindex $macro_x 1] + $macro_width + $macro_pair_gap_um}] $site_width]
 lappend macro_x [snap_up [expr {[lindex $macro_x 2] + $macro_width + $pin_channel_um}] $site_width]
 set core_width [snap_up [expr {[lindex $macro_x 3] + $macro_width}] $site_width]
 
@@ -195,6 +195,16 @@ proc track_y {layer y} {
     expr {($origin + $index * $step) / double($dbu)}
 }
 
+# The M6 straps of the power grid run to the die edge, where they shut in
+# any M6 pin beside them (the router found no way into 27 such pins). A
+# pin that falls near a strap pair goes on M4 instead.
+proc near_strap {y} {
+    global strap_m6_pitch strap_m6_width strap_m6_spacing pin_strap_clearance_um
+    set pair_middle [expr {$strap_m6_pitch / 2 + ($strap_m6_width + $strap_m6_spacing) / 2}]
+    set offset [expr {fmod($y - $pair_middle + 1.5 * $strap_m6_pitch, $strap_m6_pitch) - $strap_m6_pitch / 2}]
+    expr {abs($offset) < $strap_m6_width + $strap_m6_spacing / 2 + $pin_strap_clearance_um}
+}
+
 proc spread_pins {names x y_low y_high} {
     global pin_layers
     set count [llength $names]
@@ -202,6 +212,9 @@ proc spread_pins {names x y_low y_high} {
     set index 0
     foreach name $names {
         set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+        if {$layer eq "M6" && [near_strap [expr {$y_low + ($index + 0.5) * $step}]]} {
+            set layer M4
+        }
         set y [track_y $layer [expr {$y_low + ($index + 0.5) * $step}]]
         place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
         incr index

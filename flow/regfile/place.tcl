@@ -8,7 +8,8 @@ open_stage 3_scan
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+                 -pad_left $place_padding_sites -pad_right $place_padding_sites
 
 # --------------------------------------------------------------------------
 # Checks

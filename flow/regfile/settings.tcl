@@ -24,13 +24,20 @@ set dont_use_cells {
 # --------------------------------------------------------------------------
 # Utilization counts standard cells and taps over the core less the macro
 # footprints. The growth share covers the buffers that placement and the
-# scan tree add after the outline is fixed.
-set target_utilization   0.56
+# scan tree add after the outline is fixed. At 56% the band between the
+# macro rows came to 73% after the clock tree and repair, and the detailed
+# route left 181,000 violations. At 45% it routes.
+set target_utilization   0.45
 set growth_allowance     0.06
 
 set outer_strip_um       8.0
 set pin_channel_um       8.0
-set macro_halo_um        1.08
+# The halo keeps cells 2.7 um off the macros' pin edges, where every M4
+# track carries a pin. At 1.08 um the routes overflowed along those edges.
+set macro_halo_um        2.70
+# The two pairs stand back to back. Abutted, the macros' own M1 to M4
+# obstructions broke the spacing rule along the shared edge.
+set macro_pair_gap_um    0.432
 # The pin channels take 15% of cells. At 30% the global-route trial
 # overflowed at the channel mouths, and at 60% inside the channels.
 set channel_density_pct  15
@@ -45,6 +52,7 @@ set macro_halves       {low 0 high 1}
 set macro_y_step         2.16
 
 set pin_layers           {M4 M6}
+set pin_strap_clearance_um 0.3
 set pin_corner_um        1.0
 set inner_pin_span_um    30.0
 
@@ -66,6 +74,9 @@ set strap_m6_pitch       21.600
 # Placement
 # --------------------------------------------------------------------------
 set place_density        0.62
+# One site of padding each side of a cell gives the pins of dense logic
+# room to be reached. Two sites spread the cells too far.
+set place_padding_sites  1
 set signal_layers        M2-M6
 set clock_layers         M4-M6
 set setup_margin_ps      10
@@ -76,3 +87,32 @@ set setup_margin_ps      10
 set scan_chains          8
 set scan_out_buffer      BUFx2_ASAP7_75t_R
 set sync_pattern         {\.stage_(first|last)\M}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+set clock_root_buffer    BUFx12f_ASAP7_75t_R
+set clock_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_ps        30
+# Sign-off holds clock pins to 60 ps at the typical corner. The limit here
+# is read at the slow corner.
+set clock_sink_slew_ps   90
+# Hold keeps 15 ps beyond the 10 ps uncertainty, for the wires still to come.
+set hold_margin_ps       15
+# The default cap of 20% stopped hold repair short on the first tree.
+set hold_buffer_pct      30
+set scan_fanout_limit    64
+# Hold repair may use the delay cells, which the dont-use list bars. With
+# them a third fewer hold cells are needed. With 7,175 plain buffers the
+# first routes overflowed in the pin channels.
+set hold_delay_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set macro_clock_buffer   BUFx8_ASAP7_75t_R
+set macro_clock_levels   4
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+set bottom_routing_layer M2
+set top_routing_layer    M6
+set route_time_limit_s   3600
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,187 @@
+# ==========================================================================
+# cts.tcl  Clock tree, timing repair and legal placement
+# ==========================================================================
+
+source flow/regfile/settings.tcl
+source flow/regfile/corners.tcl
+open_stage 6_detail
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $clock_root_buffer \
+                     -buf_list $clock_buffers \
+                     -max_skew $clock_skew_ps \
+                     -useful_skew 0 \
+                     -max_sink_slew $clock_sink_slew_ps
+
+# Bank macros are clocked early, from a net a few levels up the tree, so
+# that their 50 ps of input hold is met by the clock instead of by about
+# 1,700 hold buffers, which crowded the pin channels and overflowed global
+# routing there. Each macro gets a buffer of its own beside its clock pin,
+# and the leaf buffers left without loads are removed.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
+    set pin [$inst findITerm clk]
+    set leaf_net [$pin getNet]
+    set tap_net $leaf_net
+    for {set level 0} {$level < $macro_clock_levels} {incr level} {
+        set driver [[$tap_net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set tap_net [[$driver findITerm A] getNet]
+    }
+    $pin disconnect
+    set name [$inst getName]_clock
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_buffer]
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # The legalizer keeps new cells out of the pin channels, so the buffer
+    # is put on a free site of the channel row just below the pin.
+    set pin_box [$pin getBBox]
+    set inward [expr {[$pin_box xMin] >= [[$inst getBBox] xMax] - $dbu ? 1 : -1}]
+    set target_y [expr {[$pin_box yMin] - 2 * $dbu}]
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] <= $target_y && $target_y < [$box yMax] &&
+            [$box xMin] <= [$pin_box xMin] + $inward * 3 * $dbu &&
+            [$pin_box xMin] + $inward * 3 * $dbu < [$box xMax]} {
+            set row $candidate
+        }
+    }
+    if {$row eq ""} {
+        error "no row in the pin channel below [$inst getName]/clk"
+    }
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set width [[$buffer getMaster] getWidth]
+    set taken {}
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {$other ne $buffer && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] &&
+            [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+    set x [expr {$inward > 0 ? [$row_box xMin] : [$row_box xMax] - $width}]
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+    set placed 0
+    while {$x >= [$row_box xMin] && $x + $width <= [$row_box xMax]} {
+        set free 1
+        foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0 }
+        }
+        if {$free} {
+            set placed 1
+            break
+        }
+        incr x [expr {$inward * $site_width}]
+    }
+    if {!$placed} {
+        error "no free site in the pin channel below [$inst getName]/clk"
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$row_box yMin]
+    $buffer setPlacementStatus FIRM
+
+    # Leaf buffers that now drive nothing
+    while {$leaf_net ne $tap_net && [llength [$leaf_net getITerms]] == 1} {
+        set driver [[$leaf_net getFirstOutput] getInst]
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+        set leaf_net $upper
+    }
+}
+
+# The channel blockages served global placement. Made soft, they let the
+# macro buffers stand in the channels.
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
+detailed_placement
+global_connect
+
+# The port budgets count from the mean register arrival, so the SDC is
+# read again once the tree stands and before any repair.
+set ::clock_tree_built 1
+prepare_timing
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin_ps
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+set_dont_use $hold_delay_cells
+detailed_placement
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+# Every scan flop's SE pin is reached from scan_en through buffers and
+# inverters, and no
+# net of that tree drives more than the fanout limit.
+set block [ord::get_db_block]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set pending [list [[$block findBTerm scan_en] getNet]]
+set reached 0
+set widest  0
+set levels  0
+while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* [[$inst getMaster] getName]] &&
+                      [[$iterm getMTerm] getName] eq "SE"} {
+                incr reached
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set pending $next
+    incr levels
+}
+set report [open $reports_dir/scan_enable_tree.rpt w]
+puts $report [format "%-24s %8d" "scan flops" $scan_flops]
+puts $report [format "%-24s %8d" "SE pins reached" $reached]
+puts $report [format "%-24s %8d" "tree levels" $levels]
+puts $report [format "%-24s %8d" "largest fanout" $widest]
+close $report
+if {$reached != $scan_flops || $widest > $scan_fanout_limit} {
+    error "scan_en reaches $reached of $scan_flops SE pins with a largest fanout of $widest"
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage cts
+
+save_stage 7_cts

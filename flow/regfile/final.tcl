@@ -1,0 +1,50 @@
+# ==========================================================================
+# final.tcl  Fill, final database and routed timing
+# ==========================================================================
+
+source flow/regfile/settings.tcl
+source flow/regfile/corners.tcl
+set ::clock_tree_built 1
+open_stage 9_route
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+# Each threshold flavor has its own implant, so every gap takes a filler
+# of its neighbours' flavor.
+set fillers {}
+foreach cell $fill_cells {
+    foreach flavor $threshold_flavors {
+        lappend fillers [regsub {_R$} $cell _$flavor]
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# DEF has no soft partial blockage, and readers refuse one. The placement
+# blockages served placement only, so they are removed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage final
+write_verilog $results_dir/final.v
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+detailed_route -check_only -output_drc $reports_dir/final_drc.rpt \
+               -bottom_routing_layer $bottom_routing_layer \
+               -top_routing_layer $top_routing_layer
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# --------------------------------------------------------------------------
+# Routed timing
+# --------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+report_stage final
