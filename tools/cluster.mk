@@ -19,6 +19,8 @@ CLUSTER_FLOW      := flow/cluster/settings.tcl flow/cluster/views.tcl
 CLUSTER_SENSOR    := views/droop_thermal_sensor.lef views/droop_thermal_sensor_ss.lib
 CLUSTER_PLACED    := $(CLUSTER_PARTITION)/results/6_detail.odb
 CLUSTER_ABSTRACT  := $(CLUSTER_VIEWS)/hwd_regfile.lef $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
+CLUSTER_CORNERS   := flow/cluster/settings.tcl flow/cluster/corners.tcl $(CLUSTER_ABSTRACT) \
+                     $(CLUSTER_VIEWS)/hwd_regfile_ff.lib views/droop_thermal_sensor_ff.lib
 
 $(CLUSTER)/%: export DESIGN_NAME    = hwd_cluster
 $(CLUSTER)/%: export RESULTS_DIR    = $(CLUSTER)/results
@@ -32,6 +34,8 @@ $(CLUSTER)/%: export SENSOR_LEF     = views/droop_thermal_sensor.lef
 $(CLUSTER)/%: export SENSOR_LIB     = views/droop_thermal_sensor_ss.lib
 $(CLUSTER)/%: export PARTITION_LEF  = $(CLUSTER_VIEWS)/hwd_regfile.lef
 $(CLUSTER)/%: export PARTITION_LIB  = $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
+$(CLUSTER)/%: export PARTITION_VIEWS = $(CLUSTER_VIEWS)
+$(CLUSTER)/%: export SENSOR_VIEWS   = views
 $(CLUSTER)/%: export MACRO_LIBS     = $(LIB_DIR)/fakeregfile_128x64.lib views/droop_thermal_sensor_ss.lib \
                                       $(CLUSTER_VIEWS)/hwd_regfile_ss.lib
 $(CLUSTER)/%: export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -61,6 +65,23 @@ $(CLUSTER)/stamps/detail_place.sha: $(CLUSTER)/results/5_stitch.odb $(CLUSTER_FL
 	$(call write_stamp)
 $(CLUSTER)/stamps/pictures.sha: $(CLUSTER)/results/6_detail.def flow/cluster/pictures.tcl \
                                 flow/cluster/pictures_view.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/cts.sha: $(CLUSTER)/results/6_detail.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/cts.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/global_route.sha: $(CLUSTER)/results/7_cts.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
+                                    flow/cluster/global_route.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/detail_route.sha: $(CLUSTER)/results/8_groute.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
+                                    flow/cluster/detail_route.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_route.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/final.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/clocks_%.sha: $(CLUSTER)/results/%.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/clock_report.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/gds.sha: $(CLUSTER)/results/final.def flow/cluster/merge_gds.py FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/routed_picture.sha: $(CLUSTER)/results/final.def flow/cluster/pictures.tcl \
+                                      flow/cluster/pictures_view.tcl FORCE
 	$(call write_stamp)
 
 # --------------------------------------------------------------------------
@@ -104,20 +125,59 @@ $(CLUSTER)/results/5_stitch.odb: $(CLUSTER)/stamps/stitch.sha
 $(CLUSTER)/results/6_detail.odb: $(CLUSTER)/stamps/detail_place.sha
 	$(call run_layout,flow/cluster/detail_place.tcl,$(CLUSTER)/logs/6_detail.log)
 
+$(CLUSTER)/results/7_cts.odb: $(CLUSTER)/stamps/cts.sha
+	$(call run_layout,flow/cluster/cts.tcl,$(CLUSTER)/logs/7_cts.log)
+
+$(CLUSTER)/results/8_groute.odb: $(CLUSTER)/stamps/global_route.sha
+	$(call run_layout,flow/cluster/global_route.tcl,$(CLUSTER)/logs/8_groute.log)
+
+$(CLUSTER)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
+$(CLUSTER)/results/9_route.odb: $(CLUSTER)/stamps/detail_route.sha
+	$(call run_layout,flow/cluster/detail_route.tcl,$(CLUSTER)/logs/9_route.log)
+
+$(CLUSTER)/results/final.odb: $(CLUSTER)/stamps/final.sha
+	$(call run_layout,flow/cluster/final.tcl,$(CLUSTER)/logs/final.log)
+
+# Clock latency and skew of a stage, one session for each corner. Their
+# stamps are kept, or make would remove them as intermediate files.
+.SECONDARY: $(CLUSTER)/stamps/clocks_7_cts.sha $(CLUSTER)/stamps/clocks_final.sha
+
+$(CLUSTER)/reports/clocks_%_ss.rpt $(CLUSTER)/reports/clocks_%_ff.rpt: $(CLUSTER)/stamps/clocks_%.sha
+	CORNER=SS CLOCK_STAGE=$* $(call run_layout,flow/cluster/clock_report.tcl,$(CLUSTER)/logs/clocks_$*_ss.log)
+	CORNER=FF CLOCK_STAGE=$* $(call run_layout,flow/cluster/clock_report.tcl,$(CLUSTER)/logs/clocks_$*_ff.log)
+
 # Each database is written with its DEF.
 $(CLUSTER)/results/%.def: $(CLUSTER)/results/%.odb ;
 $(CLUSTER)/results/%.v: $(CLUSTER)/results/%.odb ;
 
-# The picture comes from the DEF, in a session of the open tools.
+# The pictures come from the DEF, in a session of the open tools.
 $(CLUSTER)/reports/placement.png: $(CLUSTER)/stamps/pictures.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/results/6_detail.def PICTURE_FILE=$(abspath $@) \
 	    openroad -threads $(NUM_CORES) -exit flow/cluster/pictures.tcl > $(CLUSTER)/logs/pictures.log 2>&1 \
 	    || { tail -30 $(CLUSTER)/logs/pictures.log; exit 1; }
 
+runs/pictures/cluster_routed.png: $(CLUSTER)/stamps/routed_picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/results/final.def PICTURE_FILE=$(abspath $(CLUSTER)/reports/routed.png) \
+	    openroad -threads $(NUM_CORES) -exit flow/cluster/pictures.tcl > $(CLUSTER)/logs/routed_picture.log 2>&1 \
+	    || { tail -30 $(CLUSTER)/logs/routed_picture.log; exit 1; }
+	convert -resize 900x $(CLUSTER)/reports/routed.png $@
+
+# The cells' layouts are merged into the routed DEF in a KLayout session.
+# The attribute-buffer macros have no layout and the partitions none yet,
+# so both stay empty cells, as does the sensor, a black box.
+$(CLUSTER)/results/final.gds: $(CLUSTER)/stamps/gds.sha
+	klayout -zz -rd def_file=$(CLUSTER)/results/final.def -rd gds_file=$@ \
+	    -rd platform_dir=$(PLATFORM_DIR) -rd partition_lef=$(CLUSTER_VIEWS)/hwd_regfile.lef \
+	    -rd sensor_lef=views/droop_thermal_sensor.lef \
+	    -rd empty_cells='fakeregfile_.*|hwd_regfile|droop_thermal_sensor' \
+	    -r flow/cluster/merge_gds.py > $(CLUSTER)/logs/gds.log 2>&1 \
+	    || { tail -30 $(CLUSTER)/logs/gds.log; exit 1; }
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 .PHONY: views-cluster synth-cluster floorplan-cluster place-cluster picture-cluster \
+        cts-cluster route-cluster final-cluster clocks-cluster timing-cluster \
         ci-cluster early-cluster design-cluster
 
 views-cluster: $(CLUSTER_ABSTRACT) $(CLUSTER_VIEWS)/hwd_regfile_tt.lib $(CLUSTER_VIEWS)/hwd_regfile_ff.lib
@@ -125,6 +185,15 @@ synth-cluster: $(CLUSTER_NETLIST)
 floorplan-cluster: $(CLUSTER)/results/3_scan.odb
 place-cluster: $(CLUSTER)/results/6_detail.odb
 picture-cluster: $(CLUSTER)/reports/placement.png
+cts-cluster: $(CLUSTER)/results/7_cts.odb $(CLUSTER)/reports/clocks_7_cts_ss.rpt
+route-cluster: $(CLUSTER)/results/final.odb
+final-cluster: $(CLUSTER)/results/final.gds runs/pictures/cluster_routed.png
+clocks-cluster: $(CLUSTER)/reports/clocks_final_ss.rpt
+
+# Slack, clocks and electrical limits of the routed layout. The whole
+# sign-off runs on the finished top.
+timing-cluster: $(CLUSTER)/results/final.odb views-cluster
+	signoff run signoff/hwd_cluster.toml -j 4 --only slack,clocks,electrical --out build/signoff/cluster_timing
 
 # The flow through global placement and scan stitching, with the checks that
 # its stages make, then the floorplan check on the legal placement and the
