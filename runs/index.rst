@@ -17,5 +17,6 @@ Run                         Stage       WNS     TNS     Hold    Overflow    DRC 
 ``regfile_placement``       placement   +170.8  0       --      --          --     20,952 um2 core, 55.6%
 ``regfile_groute_trial``    groute      -94.3   -835.9  --      7 edges     --     20,952 um2 core
 ``cluster_placement``       placement   +176.5  0       --      --          --     94,229 um2 die
+``cluster_route``           route       -14.6   -14.6   -77.7   0 edges     48     94,229 um2 die
 ``regfile_route``           route       +137.1  0       +11.9   0 edges     0      22,711 um2 core, 50.6%
 ==========================  ==========  ======  ======  ======  ==========  =====  =========================

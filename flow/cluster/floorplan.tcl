@@ -137,7 +137,7 @@ place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] \
 # the western macro mirrored, the eastern one as drawn. The vertex buffer
 # stacks its pairs south of the sensor's halo, the pixel buffer north of it.
 set pair_west_x [snap_down [expr {$spine_middle - $pin_channel_um / 2 - $macro_width}] $macro_x_step]
-set pair_east_x [snap_up [expr {$spine_middle + $pin_channel_um / 2}] $macro_x_step]
+set pair_east_x [expr {[snap_up [expr {$spine_middle + $pin_channel_um / 2}] $macro_x_step] + $east_macro_shift_um}]
 set halo_south [expr {$sensor_y - $sensor_halo_um}]
 set halo_north [expr {$sensor_y + $sensor_height + $sensor_halo_um}]
 

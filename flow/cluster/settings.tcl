@@ -44,6 +44,10 @@ set partition_y_step     0.192
 # origin is on a multiple of 48 nm.
 set macro_y_step         2.16
 set macro_x_step         0.432
+# The eastern macros sit 16 nm east of that step, so that an M5 track passes
+# 4 nm outside their pins, as it does at the mirrored western macros. On
+# the step the router left about 1,700 spacing faults along their pin edge.
+set east_macro_shift_um  0.016
 set sensor_x_step        0.048
 set sensor_halo_um       5.0
 set buffer_gap_um        2.16
@@ -116,3 +120,64 @@ set scan_out_buffer      BUFx2_ASAP7_75t_R
 # Every synchronizer, of data or of reset, names its flops stage_first and
 # stage_last.
 set sync_pattern         {\.stage_(first|last)}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_skew_ps          30
+# Sign-off holds clock pins to 60 ps at the typical corner. The limit here
+# is at the slow corner, where slews are about half as long again.
+set clock_sink_slew_ps     90
+
+# Each partition clock pin gets a branch of its own from the port, delayed
+# so that the pin's arrival and the view's insertion come this much ahead
+# of the spine registers' mean. The smN_ ports join the partition pins with
+# no cell between, so their hold in both directions is met by this lead
+# alone, and it is set to the middle of the window that they leave.
+set partition_clock_pin    core_clk
+# The branches to the partitions are mostly wire, which the fast corner
+# does not speed up, so they are balanced there, where hold binds.
+set balance_corner         fast
+set partition_clock_buffer BUFx24_ASAP7_75t_R
+set partition_clock_lead   27
+
+# The attribute-buffer macros hang one level above a register leaf, each
+# through a buffer of its own, so they are clocked with the registers there.
+set macro_clock_pins       {rclk wclk}
+set macro_clock_levels     1
+set macro_clock_buffer     BUFx8_ASAP7_75t_R
+
+# Clocks and branches are delayed by buffers in series, each about 16 ps
+# at the fast corner, until they come within half a buffer of their target.
+set clock_delay_cell       BUFx4_ASAP7_75t_R
+set clock_delay_limit      30
+set clock_delay_tolerance  8
+set sensor_clock_buffer    BUFx4_ASAP7_75t_R
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# The macros ask for 50 ps of hold on every input, and sign-off extraction
+# reads hold a few ps worse than the estimate.
+set hold_margin_ps         15
+set hold_buffer_pct        30
+# Hold repair may use the delay cells, which the dont-use list bars. One of
+# them replaces about three plain buffers.
+set hold_delay_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# M1 is a routing layer too. With M2 as the lowest, the strips and the
+# pin channel beside the attribute-buffer macros lacked vertical tracks, and
+# global routing overflowed 52 gcell edges beside the pixel buffer.
+set bottom_routing_layer M1
+set top_routing_layer    M7
+set route_time_limit_s   2400
+set route_second_seed    7
+# Fill of every threshold flavor, because each gap is filled to match the
+# implant of its neighbours.
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                          FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,56 @@
+# ==========================================================================
+# detail_route.tcl  Detailed route to zero violations
+# ==========================================================================
+
+source flow/cluster/settings.tcl
+source flow/cluster/corners.tcl
+set ::clock_tree_built 1
+open_stage 8_groute
+
+set block [ord::get_db_block]
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_layers
+set_thread_count $::env(ROUTE_CORES)
+
+proc route_violations {file} {
+    detailed_route -check_only -output_drc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    list [regexp -all -line {^\s*violation type} $text] [lsort -unique [regexp -all -inline {net:\S+} $text]]
+}
+
+detailed_route -bottom_routing_layer $bottom_routing_layer \
+               -top_routing_layer $top_routing_layer \
+               -droute_time_limit $route_time_limit_s \
+               -output_drc $reports_dir/route_drc.rpt \
+               -verbose 1
+lassign [route_violations $reports_dir/route_drc_first.rpt] violations nets
+
+# The router stops once its own rounds gain nothing, with the faults left
+# at the attribute-buffer pins. The nets at those faults lose their wires
+# and are routed again from another seed, which cleared most of the rest.
+if {$violations > 0} {
+    foreach name $nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: $violations violations after the first call, [llength $nets] nets routed again"
+    detailed_route -bottom_routing_layer $bottom_routing_layer \
+                   -top_routing_layer $top_routing_layer \
+                   -droute_time_limit $route_time_limit_s \
+                   -or_seed $route_second_seed \
+                   -output_drc $reports_dir/route_drc_second.rpt \
+                   -verbose 1
+    lassign [route_violations $reports_dir/route_drc_check.rpt] violations nets
+}
+
+# A route that ends with violations stops the flow here.
+set wiring_faults [check_wiring]
+puts "route: $violations violations, $wiring_faults wiring faults"
+if {$violations > 0 || $wiring_faults > 0} {
+    write_db  $results_dir/9_route_failed.odb
+    write_def $results_dir/9_route_failed.def
+    error "route ends with $violations violations and $wiring_faults wiring faults"
+}
+save_stage 9_route

@@ -1,0 +1,101 @@
+# ==========================================================================
+# global_route.tcl  Global route and repair on its wires
+# ==========================================================================
+
+source flow/cluster/settings.tcl
+source flow/cluster/corners.tcl
+set ::clock_tree_built 1
+open_stage 7_cts
+
+# Signals up to M7, which is all that crosses the partitions. The sensor's
+# halo is closed on M1 to M4 by the floorplan's obstructions.
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_layers
+global_route -verbose \
+             -congestion_report_file $reports_dir/route_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Partition branches
+# --------------------------------------------------------------------------
+# The global routes move the partitions' arrivals against the spine's by
+# tens of ps, because each branch ends in a wire into a heavy pin. The
+# branches get delay buffers at their feet again, routed in increments.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 3 [get_pins $pin]]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no core_clk arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+set partition_insertion [view_insertion \
+    $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $balance_corner]].lib \
+    $partition_clock_pin]
+estimate_parasitics -global_routing
+set spine_latency [mean_clock_arrival core_clk $balance_corner]
+set target [expr {$spine_latency - $partition_clock_lead}]
+foreach index {0 1 2 3} {
+    set name u_regfile$index
+    set foot [$block findInst ${name}_clock_foot]
+    if {$foot eq "NULL"} { error "no clock branch for $name" }
+    set added 0
+    while {1} {
+        set total [expr {[clock_arrival $name/$partition_clock_pin] + $partition_insertion}]
+        if {$total >= $target - $clock_delay_tolerance} break
+        if {$added >= $clock_delay_limit} {
+            error [format "%s still %.1f ps ahead after %d more delay buffers" $name [expr {$target - $total}] $added]
+        }
+        set box [$foot getBBox]
+        set foot_net [[$foot findITerm Y] getNet]
+        $foot setDoNotTouch 0
+        $foot_net setDoNotTouch 0
+        global_route -start_incremental
+        insert_buffer -net [$foot_net getName] -buffer_cell $clock_delay_cell \
+                      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 0.3 * $added}]] \
+                      -buffer_name ${name}_clock_groute_delay_$added -net_name ${name}_clock_groute_delay_$added
+        $foot setDoNotTouch 1
+        [[$foot findITerm Y] getNet] setDoNotTouch 1
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        incr added
+    }
+    puts [format "%s/%s: %d more delay buffers, %.1f ps against a target of %.1f ps" $name \
+                 $partition_clock_pin $added $total $target]
+}
+
+# Repair must leave the new delays as they are.
+foreach inst [$block getInsts] {
+    if {[string match u_regfile*_clock_groute_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+prepare_timing
+estimate_parasitics -global_routing
+report_stage groute_before
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+set_dont_use $hold_delay_cells
+detailed_placement
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage groute
+
+save_stage 8_groute
