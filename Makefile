@@ -275,7 +275,9 @@ check-floorplan-cluster: $(CLUSTER)/results/6_detail.def $(CLUSTER_VIEWS)/hwd_re
 # The checker must reject a layout with a turned partition, a cell in the
 # sensor's halo and a missing top chain. The target passes only when exactly
 # those three checks fail and the rest of the layout passes.
-check-floorplan-cluster-bad-case: $(CLUSTER_VIEWS)/hwd_regfile.lef
+# Its partition outline is a small LEF of its own, so the case does not move
+# with the partition's built abstract.
+check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partition.lef
 	@mkdir -p build
 	@tclsh scripts/check_floorplan_cluster.tcl tests/cases/check_floorplan_cluster_bad.def $< \
 	    > build/check_floorplan_cluster_bad.log 2>&1; \
