@@ -201,9 +201,15 @@ chains invert.
 The partition's outline is derived from its first synthesis
 (``runs/regfile_synth_sizing.rst``). The standard-cell area of 3,788 um2, with
 426 um2 of growth from the scan swap, a 6% placement allowance and 116 um2 of
-taps, gives 4,724 um2 of cells, which fill 56% of 8,503 um2. With the 12,449
-um2 of the eight macros the core is 20,952 um2. Utilization counts standard
-cells and taps over the core less the macros' footprints.
+taps, gives 4,724 um2 of cells. The specification's 56% would put them in
+8,503 um2, a core of 20,952 um2 with the 12,449 um2 of the eight macros, and
+that outline placed and met timing (``runs/regfile_placement.rst``). Once the
+clock tree and hold repair were in, the band between the macro rows held 73%
+of cells and the detailed route left 181,449 violations, so the outline is
+derived at 45% instead (``runs/regfile_route.rst``). The routed partition
+fills 50.6% of its core less the macros, below the specification's 56%, and
+this miss stands in the pending list. Utilization counts standard cells and
+taps over the core less the macros' footprints.
 
 The macros' pins all lie on one edge (M4), so the macros face the logic. The
 four lanes 8 to 15 macros form a row along the north edge and the four lanes
@@ -211,9 +217,12 @@ four lanes 8 to 15 macros form a row along the north edge and the four lanes
 R0) with an 8 um pin channel in each pair, so the row is 4 x 33.25 + 2 x 8 =
 149 um wide. An 8 um strip along the outer edge holds the ``ex_`` and ``wb_``
 registers, because the macros block M1 to M4 over their whole footprint and
-the 470 ps edge budget wants these registers at the pins. This fixes the
-width at 157.086 um and the height at 133.380 um. Macros are never turned by
-90 degrees.
+the 470 ps edge budget wants these registers at the pins. The two pairs of
+a row stand 0.432 um apart, because abutted macros break spacing between
+their own obstructions. This fixes the width at 157.518 um, and the
+derived area the height at 144.180 um. Macros are never turned by 90
+degrees. A 2.7 um halo keeps cells off the macros' pin edges, where every M4
+track carries a pin.
 
 Collectors, scoreboard and selector fill the band between the rows, with the
 lanes 0 to 7 logic on its south side. The ``ex_``, ``wb_`` and ``seq_`` pins
@@ -226,7 +235,7 @@ the global-route trial (``runs/regfile_groute_trial.rst``).
 -------------
 
 The die is a near-square rectangle with a vertical spine. Two partitions are
-stacked on each side with a channel of 5.05 um between them, which carries
+stacked on each side with a channel of 5.004 um between them, which carries
 only top power. ``u_regfile0`` (south-west) and ``u_regfile1`` (north-west) are
 placed in R0, ``u_regfile2`` (south-east) and ``u_regfile3`` (north-east) in MY.
 The partitions' outer edges form the die's west and east edges, and each
@@ -241,16 +250,17 @@ out around the halo and cross it on M5 to M7. The AXI block, the reset
 synchronizers and the stream input registers lie near the south edge, where
 their ports are.
 
-The table below gives the resulting sizes.
+The table below gives the resulting sizes, from the placement of the top on
+the partition's 45% outline.
 
 ==========================  ===================
 Item                        Value
 ==========================  ===================
-Partition                   157.086 x 133.380 um
+Partition                   157.518 x 144.180 um
 Spine width                 32.4 um
-Channel between partitions  5.05 um
-Die                         346.572 x 271.890 um
-Aspect                      1.275
+Channel between partitions  5.004 um
+Die                         347.436 x 293.490 um
+Aspect                      1.184
 ==========================  ===================
 
 Partitions route on M1 to M6 and have their power pins on M6. The top routes

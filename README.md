@@ -14,35 +14,37 @@ AXI4-Lite at 425 MHz.
 
 <img src="doc/layout_small.png" width="420" alt="Top level placed: four partitions, spine with attribute buffers and sensor">
 
-The design is not signed off. Both levels are placed at full size; clock
-trees, routing and the full sign-off run are still to come.
+The design is not signed off. The partition is routed to GDS and its whole
+sign-off run ends OPEN, with its misses in `signoff/pending`. The top level
+is placed; its clock trees and route were tried on an earlier partition
+database and stop at 48 routing violations.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run that gave it. Timing figures are at the slow corner
-after placement, with ideal clocks and the macros' typical-only views, so
-they are estimates.
+measured, with the run that gave it. The macros have typical-only timing
+views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 850 MHz (1.176 ns) | +170.8 ps worst slack, placed | `runs/regfile_placement.rst` |
-| Core clock, top | 850 MHz | +176.5 ps worst slack, placed | `runs/cluster_placement.rst` |
-| AXI clock | 425 MHz (2.352 ns, aligned) | +455.8 ps worst slack, placed | `runs/cluster_placement.rst` |
-| Sensor reference clock | 100 MHz, asynchronous | bounded crossings, met | `runs/cluster_placement.rst` |
+| Core clock, partition | 850 MHz (1.176 ns) | routed: setup +137.1 ps at SS, hold +11.9 ps at FF; sign-off slack passes | `runs/regfile_route.rst` |
+| Core clock, top | 850 MHz | placed: +141.9 ps (ideal clocks); routed trial on an earlier partition: -14.6 ps, hold -77.7 ps | `runs/cluster_placement.rst`, `runs/cluster_route.rst` |
+| AXI clock | 425 MHz (2.352 ns, aligned) | placed: +481.2 ps; AXI-to-core skew +28.2 ps (SS), +2.1 ps (FF) after the tree | `runs/cluster_route.rst` |
+| Sensor reference clock | 100 MHz, asynchronous | bounded crossings, met at placement | `runs/cluster_placement.rst` |
 | Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top | placement runs |
-| SLVT share | at most 32% of cells | 0.1% (partition), 2.1% (top) | placement runs |
-| Partition utilization | 56% | 55.6% | `runs/regfile_placement.rst` |
-| Channel between partitions | at most 10 um | 5.05 um | `runs/cluster_placement.rst` |
-| Outline | near-square | 346.572 x 271.890 um, aspect 1.275 | `runs/cluster_placement.rst` |
-| Partition cells | 26,000 planned | 23,993 (one collector entry) | `runs/regfile_synth_sizing.rst` |
-| Top cells of its own | 11,000 planned | 9,160 | `runs/cluster_placement.rst` |
+| SLVT share | at most 32% of cells | 0.4% (routed partition), 2.1% (placed top) | `runs/regfile_route.rst` |
+| Partition utilization | 56% | 50.6% routed (45% target): at 56% the route left 181,449 violations; pending | `runs/regfile_route.rst` |
+| Channel between partitions | at most 10 um | 5.004 um | top floorplan check in CI |
+| Outline | near-square | 347.436 x 293.490 um, aspect 1.184 | top floorplan check in CI |
+| Partition cells | 26,000 planned | 23,993 at synthesis (one collector entry), 34,201 routed | `runs/regfile_synth_sizing.rst` |
+| Top cells of its own | 11,000 planned | 9,160 at synthesis | `runs/cluster_placement.rst` |
 | Sustained launch interval | at most 16 cycles | 16.0 | bench `test=workload` |
 | Allocation to first register write | at most 6 cycles | 4 | bench, every run |
 | Droop alert to allocation halt | at most 4 cycles | 3 | bench `test=droop` |
-| Static IR drop per rail | at most 3% (2% top, 1% partition) | not yet run | |
-| Sensor supply drop | at most 1% | not yet run | |
-| Global route of the partition | no overflow | 7 overflowed edges on M4 | `runs/regfile_groute_trial.rst` |
+| Static IR drop, partition | 1% share of 3% | 0.85% | `runs/regfile_route.rst` |
+| Static IR drop, top; sensor supply | 2% share; 1% at the sensor | not yet run | |
+| Routing, partition | zero DRC | 0 violations, LVS clean | `runs/regfile_route.rst` |
+| Routing, top | zero DRC | 48 violations (earlier partition database) | `runs/cluster_route.rst` |
 
 ## Using the repository
 
@@ -76,9 +78,12 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees, routing, hold repair, GDS and the whole sign-off run at both
-  levels are not done.
-- The partition's global-route trial leaves 7 overflowed edges on M4 at the
-  mouth of its west pin channel.
+- `signoff/pending` lists the partition's misses: the mutant bar over all
+  modules (24 of 30), gate-level runs stopped by a fault of the bench, and
+  the 56% utilization target.
+- The top level's clock trees, route, GDS and whole sign-off must be run
+  again on the routed partition's views; its route stops at 48 violations.
+- IR drop at the top and at the sensor's supply pins, flat timing across
+  both levels and the scan shift simulation are not yet run.
 - The macro models record access times in whole nanoseconds under Verilator;
   the testbench times each access by the clock edge before it instead.
