@@ -100,7 +100,8 @@ requirements.
      - medium
      - An outer strip sets the macros back from the edge, pins spread on M4
        and M6, and a global-route trial judges the floorplan.
-     - run record ``runs/regfile_groute_trial.rst``
+     - run records ``runs/regfile_groute_trial.rst`` and
+       ``runs/regfile_route.rst`` (zero overflow, zero DRC)
    * - R10
      - The AXI clock tree is short while the core tree is balanced to the
        partitions, so every AXI-to-core bit needs the difference as hold
@@ -108,7 +109,9 @@ requirements.
      - medium
      - The ``axi_clk`` tree is delayed at its root to the core tree's
        latency at the spine registers.
-     - flat-timing run, once the top has clock trees
+     - run record ``runs/cluster_route.rst`` (AXI-to-core skew at the
+       spine registers +28.2 ps at SS and +2.1 ps at FF after the tree);
+       flat timing across both levels is still to run
    * - S1
      - Two partitions release in the same cycle. With ``rel_ready`` always
        high both drop their request and the arbiter takes only one, so a
