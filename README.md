@@ -28,14 +28,14 @@ views, so every timing figure is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 850 MHz (1.176 ns) | routed: setup +137.1 ps at SS, hold +11.9 ps at FF; sign-off slack passes | `runs/regfile_route.rst` |
-| Core clock, top | 850 MHz | placed: +141.9 ps (ideal clocks); routed trial on an earlier partition: -14.6 ps, hold -77.7 ps | `runs/cluster_placement.rst`, `runs/cluster_route.rst` |
-| AXI clock | 425 MHz (2.352 ns, aligned) | placed: +481.2 ps; AXI-to-core skew +28.2 ps (SS), +2.1 ps (FF) after the tree | `runs/cluster_route.rst` |
+| Core clock, top | 850 MHz | placed: +141.9 ps (ideal clocks); routed trial on an earlier partition: -14.6 ps, hold -77.7 ps | `runs/placement_rebuild.rst`, `runs/cluster_route.rst` |
+| AXI clock | 425 MHz (2.352 ns, aligned) | placed: +481.2 ps; AXI-to-core skew +28.2 ps (SS), +2.1 ps (FF) after the tree | `runs/placement_rebuild.rst`, `runs/cluster_route.rst` |
 | Sensor reference clock | 100 MHz, asynchronous | bounded crossings, met at placement | `runs/cluster_placement.rst` |
 | Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top | placement runs |
 | SLVT share | at most 32% of cells | 0.4% (routed partition), 2.1% (placed top) | `runs/regfile_route.rst` |
 | Partition utilization | 56% | 50.6% routed (45% target): at 56% the route left 181,449 violations; pending | `runs/regfile_route.rst` |
-| Channel between partitions | at most 10 um | 5.004 um | top floorplan check in CI |
-| Outline | near-square | 347.436 x 293.490 um, aspect 1.184 | top floorplan check in CI |
+| Channel between partitions | at most 10 um | 5.004 um | `runs/placement_rebuild.rst` |
+| Outline | near-square | 347.436 x 293.490 um, aspect 1.184 | `runs/placement_rebuild.rst` |
 | Partition cells | 26,000 planned | 23,993 at synthesis (one collector entry), 34,201 routed | `runs/regfile_synth_sizing.rst` |
 | Top cells of its own | 11,000 planned | 9,160 at synthesis | `runs/cluster_placement.rst` |
 | Sustained launch interval | at most 16 cycles | 16.0 | bench `test=workload` |
