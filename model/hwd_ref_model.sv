@@ -179,7 +179,10 @@ package hwd_ref_model;
     PROFILE_BY_PARTITION,
     PROFILE_ONE_BANK,
     PROFILE_ATTRIBUTE_HAZARD,
-    PROFILE_SHARED_BANK
+    PROFILE_SHARED_BANK,
+    PROFILE_STALL_STREAM,
+    PROFILE_HELD_READ,
+    PROFILE_QUEUE_FILL
   } profile_e;
 
   class Warp;
@@ -194,6 +197,7 @@ package hwd_ref_model;
     int unsigned  hold_at;
     int           offer_edge;
     int           partition_profile [PARTITIONS];
+    int           lane_delay;
 
     longint       assembled_edge;
     longint       alloc_edge;
@@ -205,6 +209,7 @@ package hwd_ref_model;
     int unsigned  issued;
     int unsigned  executed;
     int unsigned  outstanding;
+    longint       execution_edges [$];
     bit           exited;
     bit           done;
 
@@ -217,6 +222,7 @@ package hwd_ref_model;
       length            = 1;
       hold_at           = 32'hFFFF_FFFF;
       offer_edge        = -1;
+      lane_delay        = -1;
       assembled_edge    = -1;
       alloc_edge        = -1;
       start_edge        = -1;
@@ -808,6 +814,7 @@ package hwd_ref_model;
         warp.outstanding++;
       end
       warp.executed++;
+      warp.execution_edges.push_back(edge_index);
       if (op.last) begin
         warp.exited    = 1'b1;
         warp.exit_edge = edge_index;

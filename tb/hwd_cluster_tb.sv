@@ -727,7 +727,7 @@ module hwd_cluster_tb;
   always @(posedge axi_clk) begin
     longint edge_index;
     bit     write_taken, read_taken, write_done, read_done;
-    if (env != null && env.running) begin
+    if (bench_running()) begin
       edge_index = env.axi_reset.edge_at(env.now_ps());
       if (env.axi_reset.unjudged(edge_index) || env.axi_reset.quiet(edge_index)) begin
         if (axi_state == 1)
@@ -822,7 +822,7 @@ module hwd_cluster_tb;
   end
 
   always @(negedge core_clk) begin
-    if (env != null && env.running) begin
+    if (bench_running()) begin
       longint core_edge, axi_edge;
       core_edge        = env.core_reset.edge_after(env.now_ps());
       axi_edge         = env.axi_reset.edge_after(env.now_ps());
@@ -1248,6 +1248,11 @@ module hwd_cluster_tb;
       drain(2000, "few-warp window");
     end
 
+    // A read of the first result fills the buffer while it waits. Once it
+    // has issued, the conflict-free operations behind it must still leave
+    // one per cycle. Each slot runs alone in its partition in turn.
+    stalled_streams();
+
     // Operations sent to an idle partition after gaps of any length have
     // nothing to wait for, so each takes the same time to reach ex_.
     foreach (env.issue_gap[p]) begin
@@ -1372,7 +1377,140 @@ module hwd_cluster_tb;
       void'(submit(PIXEL, 1 + env.random.below(16), PROFILE_NO_DESTINATION, 1 + env.random.below(6), 32'hFFFF_FFFF));
     end
     drain(6000, "operations without destination");
+
+    held_reads();
   endtask
+
+  task automatic stalled_streams();
+    logic [31:0] value;
+    logic [1:0]  response;
+    Warp         warps [$];
+    Warp         in_slot [PARTITIONS][WARPS];
+
+    axi_read(ADDR_SLOTS, value, response);
+    submit_spaced(VERTEX, value[21:16], 12, 0, warps, PROFILE_STALL_STREAM, 16, HOLD_START);
+    submit_spaced(PIXEL, value[29:24], 12, 6, warps, PROFILE_STALL_STREAM, 16, HOLD_START);
+    foreach (warps[i])
+      wait_started(warps[i], 1200, "stalled stream setup");
+    edges(10);
+    foreach (in_slot[p, w])
+      in_slot[p][w] = warp_in(warps, p, w);
+
+    for (int w = 0; w < WARPS; w++) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (in_slot[p][w] == null)
+          fail($sformatf("stalled stream: no warp in slot %0d", p * WARPS + w));
+        else
+          in_slot[p][w].release_hold();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        Warp warp;
+        warp = in_slot[p][w];
+        if (warp == null)
+          continue;
+        wait_done(warp, 200, "stalled stream");
+        for (int k = 3; k < warp.execution_edges.size(); k++)
+          if (warp.execution_edges[k] - warp.execution_edges[k - 1] != 1) begin
+            fail($sformatf("slot %0d: operation %0d left on ex_ %0d cycles after operation %0d, behind a stalled read",
+                           warp.slot(), k, warp.execution_edges[k] - warp.execution_edges[k - 1], k - 1));
+            break;
+          end
+      end
+    end
+    drain(1000, "stalled stream");
+  endtask
+
+  // Every slot writes one register of a bank and reads it back once the
+  // writebacks of the slots before it to that bank have landed. The read
+  // must still wait for its own writeback, which the lanes hold back. Round
+  // n uses bank n mod 4, and the writes land 16 cycles apart in rising warp
+  // order in rounds 0 to 3 and in falling order in rounds 4 to 7.
+  task automatic held_reads();
+    logic [31:0] value;
+    logic [1:0]  response;
+    Warp         warps [$];
+    Warp         in_slot [PARTITIONS][WARPS];
+
+    axi_read(ADDR_SLOTS, value, response);
+    submit_spaced(VERTEX, value[21:16], 12, 0, warps, PROFILE_HELD_READ, 1, HOLD_START);
+    submit_spaced(PIXEL, value[29:24], 12, 6, warps, PROFILE_HELD_READ, 1, HOLD_START);
+    foreach (warps[i])
+      wait_started(warps[i], 1200, "held reads setup");
+    edges(10);
+    foreach (in_slot[p, w])
+      in_slot[p][w] = warp_in(warps, p, w);
+    foreach (in_slot[p, w])
+      if (in_slot[p][w] == null) begin
+        fail($sformatf("held reads: no warp in slot %0d", p * WARPS + w));
+        return;
+      end
+
+    for (int round = 0; round < 8; round++) begin
+      int waited;
+
+      // writes
+      foreach (in_slot[p, w]) begin
+        int position;
+        position = (round < 4) ? w : WARPS - 1 - w;
+        in_slot[p][w].lane_delay = 20 + 16 * position;
+        in_slot[p][w].hold_at    = 2 * round + 1;
+      end
+      waited = 0;
+      while (!held_reads_reached(in_slot, 2 * round + 1, 1'b0) && waited < 100) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      // reads, each after the writebacks before it have landed
+      for (int position = 0; position < WARPS; position++) begin
+        int w;
+        w = (round < 4) ? position : WARPS - 1 - position;
+        if (position > 0) begin
+          int previous;
+          previous = (round < 4) ? w - 1 : w + 1;
+          waited = 0;
+          while (waited < 100) begin
+            bit landed;
+            landed = 1'b1;
+            for (int p = 0; p < PARTITIONS; p++)
+              if (in_slot[p][previous].outstanding != 0)
+                landed = 1'b0;
+            if (landed)
+              break;
+            @(posedge core_clk);
+            waited++;
+          end
+          edges(4);
+        end
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (in_slot[p][w].outstanding == 0)
+            fail($sformatf("held reads round %0d: the write of slot %0d landed before its read was sent",
+                           round, p * WARPS + w));
+          in_slot[p][w].hold_at = 2 * round + 2;
+        end
+      end
+      waited = 0;
+      while (!held_reads_reached(in_slot, 2 * round + 2, 1'b1) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!held_reads_reached(in_slot, 2 * round + 2, 1'b1))
+        fail($sformatf("held reads round %0d: not finished in 200 cycles", round));
+    end
+
+    foreach (warps[i]) begin
+      warps[i].lane_delay = -1;
+      warps[i].release_hold();
+    end
+    drain(1000, "held reads");
+  endtask
+
+  function automatic bit held_reads_reached(ref Warp in_slot [PARTITIONS][WARPS], input int unsigned executed,
+                                            input bit landed);
+    foreach (in_slot[p, w])
+      if (in_slot[p][w].executed < executed || (landed && in_slot[p][w].outstanding != 0))
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // Test: back-to-back launches into one partition under writeback load
@@ -1452,6 +1590,92 @@ module hwd_cluster_tb;
 
     for (int target = 0; target < PARTITIONS; target++)
       queue_behind_launches(target);
+    queue_four_deep();
+  endtask
+
+  // Two loaders in sm0 return writebacks into bank 3 one per cycle while
+  // vertex warps launch back to back into sm0's slots 0, 3, 2 and 1. That
+  // order holds bank 3 on two cycles in a row where slot 0 hands over to
+  // slot 3, so the queue can fill to its four entries. The burst is moved
+  // one cycle later against the launches in each of 16 trials, and every
+  // bank must still be written in the order its writebacks were taken.
+  task automatic queue_four_deep();
+    logic [31:0] value;
+    logic [1:0]  response;
+    Warp         held [$];
+    Warp         loaders [$];
+    int          order [4];
+
+    order = '{0, 3, 2, 1};
+    env.loaded_bank = 3;
+    axi_read(ADDR_SLOTS, value, response);
+    submit_spaced(VERTEX, value[21:16], 12, 0, held);
+    submit_spaced(PIXEL, value[29:24], 12, 6, held, PROFILE_BY_PARTITION, 1, HOLD_START);
+    foreach (held[i])
+      if (held[i].kind == PIXEL)
+        held[i].partition_profile[0] = PROFILE_QUEUE_FILL;
+    foreach (held[i])
+      wait_started(held[i], 1200, "four-deep queue setup");
+    edges(10);
+
+    // sm0's vertex slots return to the queue in launch order
+    foreach (order[i]) begin
+      Warp warp;
+      warp = warp_in(held, 0, order[i]);
+      if (warp == null || warp.kind != VERTEX) begin
+        fail($sformatf("four-deep queue setup: no vertex warp in slot %0d", order[i]));
+        return;
+      end
+      warp.release_hold();
+      wait_done(warp, 100, "four-deep queue setup");
+      edges(6);
+    end
+    for (int w = 4; w < 6; w++) begin
+      Warp warp;
+      warp = warp_in(held, 0, w);
+      if (warp == null || warp.kind != PIXEL) begin
+        fail($sformatf("four-deep queue setup: no pixel warp in slot %0d", w));
+        return;
+      end
+      warp.lane_delay = 24;
+      loaders.push_back(warp);
+    end
+
+    for (int trial = 0; trial < 16; trial++) begin
+      Warp    burst [$];
+      longint base;
+      int     waited;
+      base = env.edge_now();
+      foreach (loaders[i])
+        loaders[i].hold_at = 6 * (trial + 1);
+      for (int i = 0; i < 4; i++) begin
+        Warp warp;
+        warp = submit(VERTEX, 1, PROFILE_EXIT_ONLY, 1, 32'hFFFF_FFFF);
+        warp.offer_edge = int'(base + 12 + trial);
+        burst.push_back(warp);
+      end
+      foreach (burst[i])
+        wait_done(burst[i], 200, "four-deep queue");
+      foreach (burst[i])
+        if (burst[i].partition != 0 || burst[i].slot_warp != order[i])
+          fail($sformatf("four-deep queue trial %0d: %s went to slot %0d, expected slot %0d", trial,
+                         burst[i].name(), burst[i].slot(), order[i]));
+      waited = 0;
+      while (waited < 200 && (loaders[0].executed < 6 * (trial + 1) || loaders[1].executed < 6 * (trial + 1) ||
+                              loaders[0].outstanding != 0 || loaders[1].outstanding != 0)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 200)
+        fail($sformatf("four-deep queue trial %0d: loader writebacks not returned in 200 cycles", trial));
+      edges(10);
+    end
+
+    foreach (held[i]) begin
+      held[i].lane_delay = -1;
+      held[i].release_hold();
+    end
+    drain(3000, "four-deep queue");
   endtask
 
   // Writebacks stream into one bank of the target partition while vertex

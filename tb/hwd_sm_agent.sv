@@ -107,7 +107,7 @@ module hwd_sm_agent (
 
   always @(posedge core_clk) begin
     longint edge_index;
-    if (env != null && env.running) begin
+    if (bench_running()) begin
       edge_index = env.edge_now();
       if (generation != env.core_generation)
         drop_work();
@@ -211,7 +211,10 @@ module hwd_sm_agent (
             result.warp_index = ex_warp;
             result.dst        = ex_dst;
             result.data       = warp_result(ex_code, ex_opa, ex_opb);
-            result.due        = edge_index + env.random.between(env.latency_min[partition], env.latency_max[partition]);
+            if (warp.lane_delay >= 0)
+              result.due      = edge_index + warp.lane_delay;
+            else
+              result.due      = edge_index + env.random.between(env.latency_min[partition], env.latency_max[partition]);
             result.stale      = 1'b0;
             results.push_back(result);
           end
@@ -235,7 +238,7 @@ module hwd_sm_agent (
 
   always @(negedge core_clk) begin
     longint edge_index;
-    if (env == null || !env.running) begin
+    if (!bench_running()) begin
       seq_op_valid = 1'b0;
       wb_valid     = 1'b0;
     end

@@ -37,7 +37,7 @@ module hwd_stream_driver (
 
   always @(posedge core_clk) begin
     longint edge_index;
-    if (env != null && env.running) begin
+    if (bench_running()) begin
       edge_index = env.edge_now();
 
       if (env.core_quiet(edge_index) && ready !== 1'b0)
@@ -69,7 +69,7 @@ module hwd_stream_driver (
   // at lane 0 on both sides.
   always @(negedge core_clk) begin
     longint edge_index;
-    if (env == null || !env.running) begin
+    if (!bench_running()) begin
       valid = 1'b0;
     end
     else begin

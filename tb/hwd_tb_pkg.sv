@@ -375,6 +375,36 @@ package hwd_tb_pkg;
       end
     endfunction
 
+    // The conflict-free stream, but its second operation reads the first's
+    // destination and so waits for that writeback.
+    function void stall_stream_program(Warp warp, int warp_index, int unsigned length);
+      conflict_free_program(warp, warp_index, length);
+      warp.instructions[1].srca = warp.instructions[0].dst;
+    endfunction
+
+    // Eight rounds of a write and a read of the one register of r0 to r3
+    // in bank (round mod 4). The read has no destination.
+    function void held_read_program(Warp warp, int warp_index);
+      for (int round = 0; round < 8; round++) begin
+        int r;
+        r = (round % 4 - warp_index % 4 + 4) % 4;
+        warp.instructions.push_back(make_operation({4'(random.next()), 2'd0}, r, r, r, 1'b1, 1'b0));
+        warp.instructions.push_back(make_operation(6'(random.next()), r, r, 0, 1'b0, 1'b0));
+      end
+      warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
+    endfunction
+
+    // 96 writebacks into loaded_bank, cycling over the warp's seven
+    // registers above r3 in that bank, with sources in the next two banks
+    function void queue_fill_program(Warp warp, int warp_index);
+      int first;
+      first = (loaded_bank - warp_index % 4 + 4) % 4;
+      for (int i = 0; i < 96; i++)
+        warp.instructions.push_back(make_operation(6'(random.next()), (first + 1) % 4, (first + 2) % 4,
+                                                   first + 4 * (1 + i % 7), 1'b1, 1'b0));
+      warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
+    endfunction
+
     // Writebacks spread over every bank while launches stream into it
     function void bank_pressure_program(Warp warp, int warp_index, int unsigned length);
       int target_bank;
@@ -464,6 +494,9 @@ package hwd_tb_pkg;
         PROFILE_ONE_BANK:         one_bank_program(warp, warp_index, warp.length);
         PROFILE_ATTRIBUTE_HAZARD: attribute_hazard_program(warp, warp.length);
         PROFILE_SHARED_BANK:      shared_bank_program(warp, warp_index, warp.length);
+        PROFILE_STALL_STREAM:     stall_stream_program(warp, warp_index, warp.length);
+        PROFILE_HELD_READ:        held_read_program(warp, warp_index);
+        PROFILE_QUEUE_FILL:       queue_fill_program(warp, warp_index);
         default:                  warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
       endcase
       if (warp.hold_at == 32'hFFFF_FFFE)
@@ -495,6 +528,16 @@ package hwd_tb_pkg;
   endclass
 
   Environment env;
+
+  // Clocked blocks test env through this function, because the simulator
+  // turns || and && of one-bit terms into | and & and so reads env.running
+  // even when env is null. A random start can give the clock a falling
+  // edge at time 0, before the run has built env.
+  function automatic bit bench_running();
+    if (env == null)
+      return 1'b0;
+    return env.running;
+  endfunction
 
   // hold_at value that the program builder turns into "hold the exit"
   localparam int unsigned HOLD_EXIT  = 32'hFFFF_FFFE;
