@@ -8,6 +8,21 @@
 
 CLUSTER           := build/hwd_cluster
 CLUSTER_PARTITION ?= build/hwd_regfile
+
+# The top reads the routed partition's hand-off views. With placed, it
+# reads views written here from the partition's placed database instead,
+# so that the top can be placed before the partition is routed (CI).
+PARTITION_STAGE   ?= routed
+ifeq ($(filter $(PARTITION_STAGE),routed placed),)
+    $(error PARTITION_STAGE must be routed or placed, not '$(PARTITION_STAGE)')
+endif
+ifeq ($(PARTITION_STAGE),routed)
+    CLUSTER_PARTITION_GDS := $(CLUSTER_PARTITION)/results/final.gds
+    CLUSTER_EMPTY_CELLS   := fakeregfile_.*|fakeram7_.*|droop_thermal_sensor
+else
+    CLUSTER_PARTITION_GDS :=
+    CLUSTER_EMPTY_CELLS   := fakeregfile_.*|hwd_regfile|droop_thermal_sensor
+endif
 CLUSTER_VIEWS     := $(CLUSTER)/partition
 CLUSTER_NETLIST   := $(CLUSTER)/synth/hwd_cluster.v
 CLUSTER_RTL       := rtl/common/hwd_clock_gate.sv rtl/common/hwd_ram_1r1w_128x64.sv \
@@ -47,7 +62,7 @@ $(CLUSTER)/%: export SC_LEFS        = $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asa
 # Stamps
 # --------------------------------------------------------------------------
 $(CLUSTER)/stamps/views.sha: $(CLUSTER_PLACED) flow/cluster/partition_views.tcl FORCE
-	$(call write_stamp)
+	$(call write_stamp,$(PARTITION_STAGE))
 $(CLUSTER)/stamps/synth.sha: $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_SENSOR) $(CLUSTER_ABSTRACT) tools/synth.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/floorplan.sha: $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(CLUSTER_FLOW) $(CLUSTER_SENSOR) \
@@ -78,8 +93,8 @@ $(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_route.odb $(CLUSTER_SDC) $(CLU
 	$(call write_stamp)
 $(CLUSTER)/stamps/clocks_%.sha: $(CLUSTER)/results/%.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/clock_report.tcl FORCE
 	$(call write_stamp)
-$(CLUSTER)/stamps/gds.sha: $(CLUSTER)/results/final.def flow/cluster/merge_gds.py FORCE
-	$(call write_stamp)
+$(CLUSTER)/stamps/gds.sha: $(CLUSTER)/results/final.def flow/cluster/merge_gds.py $(CLUSTER_PARTITION_GDS) FORCE
+	$(call write_stamp,$(PARTITION_STAGE))
 $(CLUSTER)/stamps/routed_picture.sha: $(CLUSTER)/results/final.def flow/cluster/pictures.tcl \
                                       flow/cluster/pictures_view.tcl FORCE
 	$(call write_stamp)
@@ -87,6 +102,7 @@ $(CLUSTER)/stamps/routed_picture.sha: $(CLUSTER)/results/final.def flow/cluster/
 # --------------------------------------------------------------------------
 # Partition views
 # --------------------------------------------------------------------------
+ifeq ($(PARTITION_STAGE),placed)
 # Abstract and timing views of the placed partition, one layout session
 # for each corner. The abstract comes with the slow corner's session.
 $(CLUSTER_VIEWS)/hwd_regfile_%.lib: export CORNER             = $*
@@ -97,6 +113,20 @@ $(CLUSTER_VIEWS)/hwd_regfile_%.lib: $(CLUSTER)/stamps/views.sha
 	$(call run_layout,flow/cluster/partition_views.tcl,$(CLUSTER)/logs/views_$*.log)
 
 $(CLUSTER_VIEWS)/hwd_regfile.lef: $(CLUSTER_VIEWS)/hwd_regfile_ss.lib ;
+else
+# The routed partition's hand-off views, copied only when their content
+# changed. The placed views' stamp is dropped, so that a later placed
+# build writes its views again.
+$(CLUSTER_VIEWS)/hwd_regfile_ss.lib: $(REGFILE_VIEWS)/hwd_regfile_SS.lib FORCE
+$(CLUSTER_VIEWS)/hwd_regfile_tt.lib: $(REGFILE_VIEWS)/hwd_regfile_TT.lib FORCE
+$(CLUSTER_VIEWS)/hwd_regfile_ff.lib: $(REGFILE_VIEWS)/hwd_regfile_FF.lib FORCE
+$(CLUSTER_VIEWS)/hwd_regfile.lef:    $(REGFILE_VIEWS)/hwd_regfile.lef FORCE
+$(CLUSTER_VIEWS)/hwd_regfile_ss.lib $(CLUSTER_VIEWS)/hwd_regfile_tt.lib $(CLUSTER_VIEWS)/hwd_regfile_ff.lib \
+$(CLUSTER_VIEWS)/hwd_regfile.lef:
+	@mkdir -p $(@D)
+	@rm -f $(CLUSTER)/stamps/views.sha
+	@cmp -s $< $@ || cp $< $@
+endif
 
 # --------------------------------------------------------------------------
 # Stages
@@ -162,14 +192,15 @@ runs/pictures/cluster_routed.png: $(CLUSTER)/stamps/routed_picture.sha
 	    || { tail -30 $(CLUSTER)/logs/routed_picture.log; exit 1; }
 	convert -resize 900x $(CLUSTER)/reports/routed.png $@
 
-# The cells' layouts are merged into the routed DEF in a KLayout session.
-# The attribute-buffer macros have no layout and the partitions none yet,
-# so both stay empty cells, as does the sensor, a black box.
+# The cells' and the routed partition's layouts are merged into the routed
+# DEF in a KLayout session. The macros have no layout and stay empty cells,
+# as does the sensor, a black box.
 $(CLUSTER)/results/final.gds: $(CLUSTER)/stamps/gds.sha
 	klayout -zz -rd def_file=$(CLUSTER)/results/final.def -rd gds_file=$@ \
 	    -rd platform_dir=$(PLATFORM_DIR) -rd partition_lef=$(CLUSTER_VIEWS)/hwd_regfile.lef \
+	    -rd partition_gds='$(CLUSTER_PARTITION_GDS)' \
 	    -rd sensor_lef=views/droop_thermal_sensor.lef \
-	    -rd empty_cells='fakeregfile_.*|hwd_regfile|droop_thermal_sensor' \
+	    -rd empty_cells='$(CLUSTER_EMPTY_CELLS)' \
 	    -r flow/cluster/merge_gds.py > $(CLUSTER)/logs/gds.log 2>&1 \
 	    || { tail -30 $(CLUSTER)/logs/gds.log; exit 1; }
 
@@ -199,7 +230,7 @@ timing-cluster: $(CLUSTER)/results/final.odb views-cluster
 # its stages make, then the floorplan check on the legal placement and the
 # early sign-off on the stitched layout.
 ci-cluster: $(CLUSTER)/results/5_stitch.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-cluster check-floorplan-cluster-bad-case early-cluster CLUSTER_EARLY=$(CLUSTER)/results/5_stitch.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_STAGE=$(PARTITION_STAGE) check-floorplan-cluster check-floorplan-cluster-bad-case early-cluster CLUSTER_EARLY=$(CLUSTER)/results/5_stitch.def
 
 CLUSTER_EARLY ?= $(CLUSTER)/results/6_detail.def
 
