@@ -245,10 +245,34 @@ check-floorplan-bad-case:
 include tools/cluster.mk
 
 # ==========================================================================
+# Own checks of the layouts and netlists
+# ==========================================================================
+include scripts/layout_checks.mk
+include scripts/flat_timing.mk
+include tools/sim_checks.mk
+include scripts/sim_checks.mk
+
+# The package bumps that feed the top's IR analysis, from its power grid.
+# The file is committed, so the whole sign-off reads it from a clean checkout.
+bumps-cluster: $(CLUSTER)/results/2_pdn.def
+	python3 scripts/bump_sources.py $< signoff/hwd_cluster.bumps.toml
+
+# The whole sign-off of the routed top. It reads the partition's own whole
+# run, so the partition is signed off first.
+signoff-cluster: $(CLUSTER)/results/final.gds
+	signoff run signoff/hwd_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hwd_cluster
+
+# Every level from the RTL to its whole sign-off, partition first.
+signoff:
+	$(MAKE) signoff-regfile
+	$(MAKE) views-regfile
+	$(MAKE) signoff-cluster
+
+# ==========================================================================
 # Checks
 # ==========================================================================
 # Each sign-off run gets its own folder, because a run empties it first.
-.PHONY: test bench-regfile bench-cluster mutants-regfile mutants-cluster
+.PHONY: test signoff signoff-cluster bumps-cluster bench-regfile bench-cluster mutants-regfile mutants-cluster
 
 bench-regfile:
 	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_regfile.bench
@@ -288,7 +312,11 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 	    echo "the cluster floorplan check missed the faults of the bad case"; exit 1; fi; \
 	echo "the cluster floorplan check rejects the bad case"
 
-TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster
+TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster \
+                check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case
 
+# CI has no routed partition, so the top is placed on the partition's
+# placed views.
+test: export PARTITION_STAGE = placed
 test:
 	scripts/run_checks.sh $(TEST_TARGETS)

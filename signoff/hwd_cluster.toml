@@ -1,5 +1,5 @@
 # Hillsborough-WD cluster top level: sign-off configuration
-include = "signoff/hwd_cluster.limits.toml"
+include = ["signoff/hwd_cluster.limits.toml", "signoff/hwd_cluster.bumps.toml"]
 design  = "designs/hwd_cluster.json"
 
 [files]
@@ -56,11 +56,12 @@ driver = "BUFx4_ASAP7_75t_R"
 # --------------------------------------------------------------------------
 # Blocks and macros
 # --------------------------------------------------------------------------
-# The partition as placed: its abstract and timing views are written by the
-# top's flow from the partition's placed database.
+# The routed partition: its hand-off views as the top's flow copies them,
+# and its own GDS. CI places the top on views of the placed partition.
 [[macro]]
 name = "hwd_regfile"
 lef  = "build/hwd_cluster/partition/hwd_regfile.lef"
+gds  = "build/hwd_regfile/results/final.gds"
 lib  = { slow = "build/hwd_cluster/partition/hwd_regfile_ss.lib", typical = "build/hwd_cluster/partition/hwd_regfile_tt.lib", fast = "build/hwd_cluster/partition/hwd_regfile_ff.lib" }
 
 [[macro]]

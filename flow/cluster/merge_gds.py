@@ -8,6 +8,7 @@ import sys
 import pya
 
 lef_dir = f"{platform_dir}/lef"
+partition_master = "hwd_regfile"
 
 # --------------------------------------------------------------------------
 # Routed DEF
@@ -37,10 +38,46 @@ for cell in layout.each_cell():
         cell.clear()
 
 # --------------------------------------------------------------------------
+# Partition layout
+# --------------------------------------------------------------------------
+# The partition's own via and macro cells may share names with the top's
+# but not their shapes, so they are renamed. Its standard cells are
+# emptied and take their layout from the cell libraries below.
+cell_libraries = [f"{platform_dir}/gds/asap7sc7p5t_28_{flavor}_220121a.gds" for flavor in ("R", "L", "SL")]
+library_cells = set()
+for path in cell_libraries:
+    library = pya.Layout()
+    library.read(path)
+    library_cells.update(cell.name for cell in library.each_cell())
+
+if partition_gds:
+    partition = pya.Layout()
+    partition.read(partition_gds)
+    partition_top = partition.top_cell()
+    if partition_top.name != partition_master:
+        print(f"{partition_gds}: top cell {partition_top.name}, not {partition_master}")
+        sys.exit(1)
+    for cell in partition.each_cell():
+        if cell.cell_index() == partition_top.cell_index():
+            continue
+        if cell.name in library_cells:
+            cell.clear()
+        elif re.fullmatch(empty_cells, cell.name):
+            continue
+        else:
+            cell.name = f"{partition_master}_{cell.name}"
+    if abs(partition.dbu - layout.dbu) > 1e-9:
+        print(f"{partition_gds}: database unit {partition.dbu}, not {layout.dbu}")
+        sys.exit(1)
+    merged = f"{gds_file}.partition.gds"
+    partition.write(merged)
+    layout.read(merged)
+
+# --------------------------------------------------------------------------
 # Cell layouts
 # --------------------------------------------------------------------------
-for flavor in ("R", "L", "SL"):
-    layout.read(f"{platform_dir}/gds/asap7sc7p5t_28_{flavor}_220121a.gds")
+for path in cell_libraries:
+    layout.read(path)
 
 # --------------------------------------------------------------------------
 # Top cell's tree
