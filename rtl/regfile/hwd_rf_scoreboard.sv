@@ -31,9 +31,11 @@ module hwd_rf_scoreboard (
       recent_warp     <= 3'd0;
       recent_register <= 5'd0;
     end else begin
-      recent_valid    <= set_valid;
-      recent_warp     <= set_warp;
-      recent_register <= set_register;
+      recent_valid <= set_valid;
+      if (set_valid) begin
+        recent_warp     <= set_warp;
+        recent_register <= set_register;
+      end
     end
   end
 
