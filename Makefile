@@ -259,7 +259,7 @@ bumps-cluster: $(CLUSTER)/results/2_pdn.def
 
 # The whole sign-off of the routed top. It reads the partition's own whole
 # run, so the partition is signed off first.
-signoff-cluster: $(CLUSTER)/results/final.gds
+signoff-cluster: $(CLUSTER)/results/final.gds views-cluster
 	signoff run signoff/hwd_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hwd_cluster
 
 # Every level from the RTL to its whole sign-off, partition first.

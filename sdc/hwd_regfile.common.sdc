@@ -39,8 +39,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # The budgets round these up to 500 ps in and 600 ps out. That leaves the
 # partition 641 ps from pin to input register and 541 ps from output
 # register to pin, against about 150 ps needed for a buffer and a wire.
+#
+# The top times the outer-edge pins against its own registers' mean arrival,
+# with 5% derates on about 350 ps of its clock tree and on this partition's
+# clock-to-output, which this level does not see. The top's hold window at
+# the smN_ ports is therefore about 15 ps narrower than here (a first top
+# tree left the outputs 41 ps short and the inputs 26 ps over). The outer
+# edge keeps 30 ps of extra hold on its outputs and 20 ps on its inputs, and
+# the top clocks the partition a little after its own registers' mean.
 set outer_in_ps   470
 set outer_out_ps  470
+set outer_in_hold_ps  -20
+set outer_out_hold_ps -30
 set inner_in_ps   500
 set inner_out_ps  600
 
@@ -53,9 +63,9 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 
 set_input_delay  {*}$core_clock -max $outer_in_ps  $outer_inputs
-set_input_delay  {*}$core_clock -min 0             $outer_inputs
+set_input_delay  {*}$core_clock -min $outer_in_hold_ps  $outer_inputs
 set_output_delay {*}$core_clock -max $outer_out_ps $outer_outputs
-set_output_delay {*}$core_clock -min 0             $outer_outputs
+set_output_delay {*}$core_clock -min $outer_out_hold_ps $outer_outputs
 
 set_input_delay  {*}$core_clock -max $inner_in_ps  $inner_inputs
 set_input_delay  {*}$core_clock -min 0             $inner_inputs

@@ -186,6 +186,8 @@ $(CLUSTER)/reports/placement.png: $(CLUSTER)/stamps/pictures.sha
 	    openroad -threads $(NUM_CORES) -exit flow/cluster/pictures.tcl > $(CLUSTER)/logs/pictures.log 2>&1 \
 	    || { tail -30 $(CLUSTER)/logs/pictures.log; exit 1; }
 
+runs/pictures/cluster_routed.png: export SENSOR_LEF    = views/droop_thermal_sensor.lef
+runs/pictures/cluster_routed.png: export PARTITION_LEF = $(CLUSTER_VIEWS)/hwd_regfile.lef
 runs/pictures/cluster_routed.png: $(CLUSTER)/stamps/routed_picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/results/final.def PICTURE_FILE=$(abspath $(CLUSTER)/reports/routed.png) \
 	    openroad -threads $(NUM_CORES) -exit flow/cluster/pictures.tcl > $(CLUSTER)/logs/routed_picture.log 2>&1 \

@@ -24,23 +24,25 @@ detailed_route -bottom_routing_layer $bottom_routing_layer \
                -droute_time_limit $route_time_limit_s \
                -output_drc $reports_dir/route_drc.rpt \
                -verbose 1
-lassign [route_violations $reports_dir/route_drc_first.rpt] violations nets
+lassign [route_violations $reports_dir/route_drc_check.rpt] violations nets
 
-# The router stops once its own rounds gain nothing, with the faults left
-# at the attribute-buffer pins. The nets at those faults lose their wires
-# and are routed again from another seed, which cleared most of the rest.
-if {$violations > 0} {
+# A few violations left on single nets are mended by routing those nets
+# again from scratch. Done for dozens of nets in a crowded spine, that made
+# the route worse (54 violations became 180), so it is tried only for a
+# handful.
+if {$violations > 0 && [llength $nets] <= $route_mend_nets} {
+    puts "route: $violations violations after the first call, nets [join $nets]"
+    global_route -start_incremental
     foreach name $nets {
         set net [$block findNet [string range $name 4 end]]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
-    puts "route: $violations violations after the first call, [llength $nets] nets routed again"
+    global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_routing_layer \
                    -top_routing_layer $top_routing_layer \
                    -droute_time_limit $route_time_limit_s \
-                   -or_seed $route_second_seed \
-                   -output_drc $reports_dir/route_drc_second.rpt \
+                   -output_drc $reports_dir/route_drc_mend.rpt \
                    -verbose 1
     lassign [route_violations $reports_dir/route_drc_check.rpt] violations nets
 }

@@ -142,10 +142,10 @@ set halo_south [expr {$sensor_y - $sensor_halo_um}]
 set halo_north [expr {$sensor_y + $sensor_height + $sensor_halo_um}]
 
 set pair_rows {}
-set y [snap_down [expr {$halo_south - $macro_height}] $macro_y_step]
+set y [snap_down [expr {$halo_south - $halo_macro_gap_um - $macro_height}] $macro_y_step]
 dict set pair_rows vtx,0 $y
 dict set pair_rows vtx,1 [snap_down [expr {$y - $buffer_gap_um - $macro_height}] $macro_y_step]
-set y [snap_up $halo_north $macro_y_step]
+set y [snap_up [expr {$halo_north + $halo_macro_gap_um}] $macro_y_step]
 dict set pair_rows pix,0 $y
 dict set pair_rows pix,1 [snap_up [expr {$y + $macro_height + $buffer_gap_um}] $macro_y_step]
 

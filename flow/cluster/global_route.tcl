@@ -10,6 +10,20 @@ open_stage 7_cts
 # Signals up to M7, which is all that crosses the partitions. The sensor's
 # halo is closed on M1 to M4 by the floorplan's obstructions.
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_layers
+# Every wire from south to north crosses the sensor's halo on M5 to M7, and
+# the router left its violations over the sensor and at the halo's edges,
+# where the wires change layers. Those layers are derated over the halo,
+# so that the global routes spread to the strips beside it.
+set sensor_box [[ord::get_db_block] findInst u_sensor]
+set sensor_box [$sensor_box getBBox]
+set halo_dbu [expr {round(($sensor_halo_um + $halo_route_margin_um) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set halo_area [lmap value [list [expr {[$sensor_box xMin] - $halo_dbu}] [expr {[$sensor_box yMin] - $halo_dbu}] \
+                                [expr {[$sensor_box xMax] + $halo_dbu}] [expr {[$sensor_box yMax] + $halo_dbu}]] \
+                   { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }]
+foreach layer $halo_route_layers {
+    set_global_routing_region_adjustment $halo_area -layer $layer -adjustment $halo_route_adjustment
+}
+
 global_route -verbose \
              -congestion_report_file $reports_dir/route_congestion.rpt
 

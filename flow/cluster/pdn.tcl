@@ -88,6 +88,61 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 
 pdngen
 
+# --------------------------------------------------------------------------
+# Strap ends at the partitions' inner edges
+# --------------------------------------------------------------------------
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box yMin] [$box yMax]] [list [$box xMax] [$box yMin] [$box yMax]]
+}
+set gap [expr {round($strap_m6_edge_gap * $dbu)}]
+set trimmed 0
+set dropped_vias 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set straps {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend vias $box
+            } elseif {[[$box getTechLayer] getName] eq "M6"} {
+                lappend straps $box
+            }
+        }
+        set doomed {}
+        foreach box $straps {
+            set x1 [$box xMin]
+            set x2 [$box xMax]
+            foreach edge $edges {
+                lassign $edge edge_x edge_y1 edge_y2
+                if {[$box yMax] <= $edge_y1 || [$box yMin] >= $edge_y2} continue
+                if {$x1 >= $edge_x - $gap && $x1 < $edge_x + $gap} { set x1 [expr {$edge_x + $gap}] }
+                if {$x2 <= $edge_x + $gap && $x2 > $edge_x - $gap} { set x2 [expr {$edge_x - $gap}] }
+            }
+            if {$x1 == [$box xMin] && $x2 == [$box xMax]} continue
+            foreach via $vias {
+                lassign [$via getViaXY] via_x via_y
+                if {$via_y < [$box yMin] || $via_y > [$box yMax]} continue
+                if {($via_x >= [$box xMin] && $via_x < $x1) || ($via_x <= [$box xMax] && $via_x > $x2)} {
+                    if {[lsearch -exact $doomed $via] < 0} { lappend doomed $via }
+                }
+            }
+            if {$x2 > $x1} {
+                odb::dbSBox_create $swire [$box getTechLayer] $x1 [$box yMin] $x2 [$box yMax] STRIPE
+            }
+            lappend doomed $box
+            incr trimmed
+        }
+        foreach box $doomed {
+            if {[$box isVia]} { incr dropped_vias }
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+puts "M6 straps stopped short of a partition edge: $trimmed, vias in their ends removed: $dropped_vias"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

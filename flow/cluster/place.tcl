@@ -8,12 +8,31 @@ open_stage 3_scan
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The attribute buffers' pin channels are kept for their wires: a soft
+# blockage keeps global placement out of them, and repair and legal
+# placement may still put buffers there. A 12 um channel that took cells
+# routed worse than a 10 um one.
+set block [ord::get_db_block]
+set channels 0
+foreach west [$block getInsts] {
+    if {[[$west getMaster] getName] ne $buffer_master || [$west getOrient] ne "MY"} continue
+    set west_box [$west getBBox]
+    foreach east [$block getInsts] {
+        if {[[$east getMaster] getName] ne $buffer_master || [$east getOrient] ne "R0"} continue
+        set east_box [$east getBBox]
+        if {[$east_box yMin] != [$west_box yMin] || [$east_box xMin] <= [$west_box xMax]} continue
+        set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+        $blockage setSoft
+        incr channels
+    }
+}
+if {$channels != 4} { error "found $channels attribute-buffer pin channels, not 4" }
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-set block [ord::get_db_block]
 set die   [$block getDieArea]
 
 # Blocks and macros: fixed, inside the die, never turned, apart.

@@ -27,10 +27,14 @@ set dont_use_cells {
 # The spine takes the attribute buffers as facing pairs (two macros and a
 # pin channel) with a strip on each side for the wires to the partitions'
 # inner-edge pins. Strips and channels hold no rows narrower than a few taps.
-set spine_width_um       32.4
+# At 32.4 um, with 3.6 um strips and an 8 um pin channel, the spine's
+# vertical layers ran out in detailed routing (89 violations in the strips
+# and the pin channel, 121% of the routable tracks at the tightest spot).
+# The width is a whole number of the macros' 0.432 um step.
+set spine_width_um       42.768
 set channel_target_um    5.0
 set channel_limit_um     10.0
-set pin_channel_um       8.0
+set pin_channel_um       10.0
 set macro_halo_um        1.08
 set least_row_um         4.0
 set tap_distance_um      25
@@ -51,6 +55,11 @@ set east_macro_shift_um  0.016
 set sensor_x_step        0.048
 set sensor_halo_um       5.0
 set buffer_gap_um        2.16
+# The attribute buffers' pin channels open onto the halo, whose M1 to M4
+# keep-out sends every wire out of them up to M5 at once. With the pairs
+# flush with the halo, their mouths held most of the route's violations,
+# so the pairs stand this far off it.
+set halo_macro_gap_um    6.48
 
 # South-edge ports, spread across the spine on two vertical layers, every
 # other track, clear of the straps of those layers.
@@ -85,6 +94,10 @@ set strap_m9_pitch       25.000
 
 # Via cut pitches above M6, against the spacing rules of V6 and V8.
 set cut_pitch_m6_m7      {0.078 0.078}
+# The partitions' inner-edge pins lie on M4 and M6 tracks. Spine M6 straps
+# that ran up to a partition's edge walled in the pins on their tracks, so
+# they stop short of it.
+set strap_m6_edge_gap    1.2
 set cut_pitch_m8_m9      {0.114 0.114}
 
 # The sensor's own straps, at offsets from its origin. M5 pairs sit west
@@ -133,15 +146,17 @@ set clock_sink_slew_ps     90
 
 # Each partition clock pin gets a branch of its own from the port, delayed
 # so that the pin's arrival and the view's insertion come this much ahead
-# of the spine registers' mean. The smN_ ports join the partition pins with
-# no cell between, so their hold in both directions is met by this lead
-# alone, and it is set to the middle of the window that they leave.
+# of the spine registers' mean (a negative lead puts them after it). The
+# smN_ ports join the partition pins with no cell between, so their hold in
+# both directions is met by this lead and the partition's own outer-edge
+# hold margin. The routed views left a window of about 20 ps at the fast
+# corner, and the lead puts the partitions just after its middle.
 set partition_clock_pin    core_clk
 # The branches to the partitions are mostly wire, which the fast corner
 # does not speed up, so they are balanced there, where hold binds.
 set balance_corner         fast
 set partition_clock_buffer BUFx24_ASAP7_75t_R
-set partition_clock_lead   27
+set partition_clock_lead   -5
 
 # The attribute-buffer macros hang one level above a register leaf, each
 # through a buffer of its own, so they are clocked with the registers there.
@@ -170,13 +185,17 @@ set hold_delay_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-# M1 is a routing layer too. With M2 as the lowest, the strips and the
-# pin channel beside the attribute-buffer macros lacked vertical tracks, and
-# global routing overflowed 52 gcell edges beside the pixel buffer.
-set bottom_routing_layer M1
+# M2 is the lowest routing layer. On the 32.4 um spine M1 had to be added,
+# because M2 to M7 overflowed 52 gcell edges beside the pixel buffer; the
+# router's M1 wires then left corner-spacing faults between cells. The
+# wider spine and the free pin channels no longer need it.
+set bottom_routing_layer M2
 set top_routing_layer    M7
 set route_time_limit_s   2400
-set route_second_seed    7
+set route_mend_nets      8
+set halo_route_layers    {M5 M6 M7}
+set halo_route_margin_um 2.0
+set halo_route_adjustment 0.35
 # Fill of every threshold flavor, because each gap is filled to match the
 # implant of its neighbours.
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
