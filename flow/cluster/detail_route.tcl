@@ -16,7 +16,7 @@ proc route_violations {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    list [regexp -all -line {^\s*violation type} $text] [lsort -unique [regexp -all -inline {net:\S+} $text]]
+    regexp -all -line {^\s*violation type} $text
 }
 
 detailed_route -bottom_routing_layer $bottom_routing_layer \
@@ -24,28 +24,7 @@ detailed_route -bottom_routing_layer $bottom_routing_layer \
                -droute_time_limit $route_time_limit_s \
                -output_drc $reports_dir/route_drc.rpt \
                -verbose 1
-lassign [route_violations $reports_dir/route_drc_check.rpt] violations nets
-
-# A few violations left on single nets are mended by routing those nets
-# again from scratch. Done for dozens of nets in a crowded spine, that made
-# the route worse (54 violations became 180), so it is tried only for a
-# handful.
-if {$violations > 0 && [llength $nets] <= $route_mend_nets} {
-    puts "route: $violations violations after the first call, nets [join $nets]"
-    global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_routing_layer \
-                   -top_routing_layer $top_routing_layer \
-                   -droute_time_limit $route_time_limit_s \
-                   -output_drc $reports_dir/route_drc_mend.rpt \
-                   -verbose 1
-    lassign [route_violations $reports_dir/route_drc_check.rpt] violations nets
-}
+lassign [route_violations $reports_dir/route_drc_check.rpt] violations
 
 # A route that ends with violations stops the flow here.
 set wiring_faults [check_wiring]

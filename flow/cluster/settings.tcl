@@ -149,14 +149,16 @@ set clock_sink_slew_ps     90
 # of the spine registers' mean (a negative lead puts them after it). The
 # smN_ ports join the partition pins with no cell between, so their hold in
 # both directions is met by this lead and the partition's own outer-edge
-# hold margin. The routed views left a window of about 20 ps at the fast
-# corner, and the lead puts the partitions just after its middle.
+# hold margin. On the routed views the window at the fast corner is about
+# 35 ps wide, and with the branches balanced to within 8 ps the lead
+# keeps the partitions 7 ps ahead: at -5 ps sign-off saw the smN_ inputs
+# of u_regfile1 6.4 ps short of hold and the outputs about 29 ps over.
 set partition_clock_pin    core_clk
 # The branches to the partitions are mostly wire, which the fast corner
 # does not speed up, so they are balanced there, where hold binds.
 set balance_corner         fast
 set partition_clock_buffer BUFx24_ASAP7_75t_R
-set partition_clock_lead   -5
+set partition_clock_lead   7
 
 # The attribute-buffer macros hang one level above a register leaf, each
 # through a buffer of its own, so they are clocked with the registers there.
@@ -192,7 +194,6 @@ set hold_delay_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 set bottom_routing_layer M2
 set top_routing_layer    M7
 set route_time_limit_s   2400
-set route_mend_nets      8
 set halo_route_layers    {M5 M6 M7}
 set halo_route_margin_um 2.0
 set halo_route_adjustment 0.35
