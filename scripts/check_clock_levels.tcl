@@ -130,8 +130,42 @@ if {[catch {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     if {$routed} {
+        # The extraction reaches the timer only through a SPEF, which is
+        # written and read back. Without it every net was timed on its pin
+        # load alone, and the spine registers came out about 80 ps early.
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        close [file tempfile spef_file clock_levels.spef]
+        try {
+            write_spef $spef_file
+            read_spef $spef_file
+        } finally {
+            file delete $spef_file
+        }
         set parasitics "extracted"
+
+        # Every routed clock net must reach the timer with its wire.
+        with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+        set unannotated {}
+        set listed 0
+        set expected 0
+        foreach line [split $annotation \n] {
+            if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+                incr expected $count
+            } elseif {[string trim $line] ne ""} {
+                dict set unannotated [string trim $line] 1
+                incr listed
+            }
+        }
+        if {![regexp {Found \d+ unannotated} $annotation] || $listed != $expected} {
+            error "cannot read the parasitic annotation report"
+        }
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            set name [expr {$driver eq "NULL" ? [$net getName] :
+                            "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+            if {[dict exists $unannotated $name]} { error "clock net [$net getName] has no extracted wire" }
+        }
     } else {
         estimate_parasitics -placement
         set parasitics "estimated from placement"

@@ -185,4 +185,6 @@ check-layout-inputs-bad-case:
 	    $(OPENROAD_CHECK) scripts/check_sensor_halo.tcl; \
 	expect_error "clock levels, missing views" env LAYOUT_DEF=$(LAYOUT_BAD)/top.def PARTITION_VIEWS=$$missing CORNER=SS \
 	    SDC_FILE=$(LAYOUT_BAD)/top.sdc $(OPENROAD_CHECK) scripts/check_clock_levels.tcl; \
+	expect_error "clock levels, unparsed component" env LAYOUT_DEF=$(LAYOUT_BAD)/unparsed.def PARTITION_VIEWS=$(LAYOUT_BAD) \
+	    CORNER=SS SDC_FILE=$(LAYOUT_BAD)/top.sdc $(OPENROAD_CHECK) scripts/check_clock_levels.tcl; \
 	[ $$failed -eq 0 ]
