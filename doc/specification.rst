@@ -241,31 +241,39 @@ placed in R0, ``u_regfile2`` (south-east) and ``u_regfile3`` (north-east) in MY.
 The partitions' outer edges form the die's west and east edges, and each
 ``smN_`` port lies on its partition pin at that edge.
 
-The spine is 32.4 um wide. Each type's four attribute-buffer macros stand as
-two facing pairs 24.7 um wide, which leaves a 3.6 um strip on each side for
-wires to the partition pins. The sensor sits at the die's centre with a 5 um
-halo that holds no cells and no M1 to M4 wires. The vertex buffer lies just
-south of it and the pixel buffer just north, so the four launch buses fan
-out around the halo and cross it on M5 to M7. The AXI block, the reset
-synchronizers and the stream input registers lie near the south edge, where
-their ports are.
+The spine is 42.768 um wide, a whole number of the macros' 0.432 um step.
+Each type's four attribute-buffer macros stand as two facing pairs with a
+10 um pin channel, 26.7 um wide, which leaves a strip of about 8 um on each
+side for rows and for the wires to the partition pins. Global placement
+keeps out of the pin channels. The sensor sits at the die's centre with a
+5 um halo that holds no cells and no M1 to M4 wires. The vertex buffer lies
+south of it and the pixel buffer north, each 6.48 um off the halo, so that
+the wires out of the pin channels can change to M5 before the halo. The
+four launch buses fan out around the halo and cross it on M5 to M7. The AXI
+block, the reset synchronizers and the stream input registers lie near the
+south edge, where their ports are.
 
-The table below gives the resulting sizes, from the placement of the top on
-the partition's 45% outline.
+A spine of 32.4 um with 3.6 um strips and an 8 um channel ran out of
+vertical tracks in detailed routing. The route record gives the steps from
+there to a clean route.
+
+The table below gives the resulting sizes, from the routed top on the
+partition's 45% outline.
 
 ==========================  ===================
 Item                        Value
 ==========================  ===================
 Partition                   157.518 x 144.180 um
-Spine width                 32.4 um
+Spine width                 42.768 um
 Channel between partitions  5.004 um
-Die                         347.436 x 293.490 um
-Aspect                      1.184
+Die                         357.804 x 293.490 um
+Aspect                      1.219
 ==========================  ===================
 
 Partitions route on M1 to M6 and have their power pins on M6. The top routes
-signals up to M7, over the partitions on M7 only, and M8 and M9 carry power
-only.
+signals on M2 to M7, over the partitions on M7 only, and M8 and M9 carry
+power only. The spine's M6 straps stop 1.2 um short of each partition's inner
+edge, because the inner-edge pins lie on M4 and M6 tracks.
 
 10. Port budgets
 ================
@@ -292,6 +300,16 @@ output register to its pin, against about 150 ps needed for a buffer and a
 wire. The south-edge budgets are the specification's: 650 ps for the warp
 streams against ``core_clk`` and 1,060 ps for AXI against ``axi_clk``.
 
+Hold at the outer edge has no cell at the top to mend it, because each
+``smN_`` port lies on its partition pin. The top times those ports against
+its own registers' mean arrival with 5% derates on about 350 ps of its own
+tree and on the partition's clock-to-output, which the partition alone does
+not see, so the top's hold window is about 15 ps narrower than the
+partition's. The partition therefore keeps 30 ps of extra hold at its outer
+outputs and 20 ps at its outer inputs (output and input minimum delays of
+-30 ps and -20 ps), and the top clocks the partitions 7 ps ahead of its own
+registers' mean, as section 11 gives.
+
 11. Clock tree and power
 ========================
 
@@ -299,10 +317,24 @@ Each partition builds its own tree from ``core_clk`` at the middle of its
 inner edge. The top's ``core_clk`` tree runs up the spine from the south edge
 to the four partition clock pins, the attribute buffers and the spine
 registers, and is balanced against the partitions' insertion delay from
-their timing views. ``axi_clk`` gets its own tree near the AXI logic, delayed
-at its root to the core tree's latency at the spine registers, because AXI
-and core registers exchange data every cycle. ``sns_ref_clk`` gets a small
-tree near the sensor.
+their timing views. Each partition pin has a branch of its own from the
+port, delayed until the pin's arrival plus the view's insertion lies 7 ps
+(within 8 ps) ahead of the spine registers' mean at the fast corner, where
+hold binds. ``axi_clk`` gets its own tree near the AXI logic, delayed at its
+root to the core tree's latency at the spine registers, because AXI and core
+registers exchange data every cycle. ``sns_ref_clk`` gets a small tree near
+the sensor.
+
+The limits that the project's own checks hold are listed below.
+
+=====================================================  ========
+Item                                                   Limit
+=====================================================  ========
+partition tree (pin arrival plus insertion) against    50 ps
+the spine registers' mean, at SS and FF
+``axi_clk`` mean against ``core_clk`` mean at the      50 ps
+spine registers, at SS and FF
+=====================================================  ========
 
 The partition's grid runs on M1 to M6 with its power pins on M6. The top's
 grid runs M7, M8 and M9 straps and drops onto every partition's M6 straps.
@@ -388,3 +420,13 @@ credit computed as for an issue       delays an operation only while the load
 ``lnch_ready`` stuck at 1             the spine allocates nothing in the first
 (partition)                           cycles after a reset
 ====================================  =========================================
+
+12.2 RTL freeze
+---------------
+
+The RTL is frozen at commit ``cc3c6ec`` (the scoreboard's recent destination
+held when nothing issues). At that commit the benches cover 100% of the
+partition's lines and 98.8% of its branches, and 99.6% and 98.8% of the
+cluster's, and the mutant runs stand at the figures above, all at or above
+their bars. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit message.

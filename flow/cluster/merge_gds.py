@@ -2,12 +2,19 @@
 # merge_gds.py  Routed cluster DEF merged with the cells' layouts
 # ==========================================================================
 
+import os
 import re
 import sys
 
 import pya
 
 lef_dir = f"{platform_dir}/lef"
+
+# The reader takes relative LEF paths from the DEF's folder, and a macro
+# whose LEF it misses is placed by its origin, which puts a mirrored block
+# a whole width off. Every path is therefore made absolute.
+partition_lef = os.path.abspath(partition_lef)
+sensor_lef = os.path.abspath(sensor_lef)
 partition_master = "hwd_regfile"
 
 # --------------------------------------------------------------------------
@@ -97,6 +104,26 @@ missing = sorted(
 )
 if missing:
     print("cells without layout: " + " ".join(missing))
+    sys.exit(1)
+
+# Each partition copy's layout must start where the DEF places it. A block
+# whose LEF the reader missed is placed by its origin, and a mirrored copy
+# then lies a whole width off. The partition's layout reaches 0.057 um
+# below its outline, hence the tolerance.
+def_text = open(def_file).read()
+units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+expected = sorted(
+    (int(x) / units, int(y) / units)
+    for x, y in re.findall(rf"^\s*- \S+ {partition_master} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", def_text, re.M)
+)
+placed = sorted(
+    (instance.dbbox().left, instance.dbbox().bottom)
+    for instance in result_top.each_inst() if instance.cell.name == partition_master
+)
+if not expected or len(placed) != len(expected) or any(
+    abs(px - ex) > 0.1 or abs(py - ey) > 0.1 for (px, py), (ex, ey) in zip(placed, expected)
+):
+    print(f"{partition_master} copies start at {placed}, the DEF places them at {expected}")
     sys.exit(1)
 
 result.write(gds_file)

@@ -85,12 +85,15 @@ set strap_m7_width       0.544
 set strap_m7_spacing     0.224
 set strap_m7_pitch       10.800
 set strap_m7_offset      5.400
+# M8 and M9 carry power only, so they are nearly a sheet. Sign-off gives
+# every upper layer 0.4 ohm a square. With a pair every 25 um the drop from
+# the package bumps reached 7.8% against the 2% of the top's share.
 set strap_m8_width       1.600
 set strap_m8_spacing     1.000
-set strap_m8_pitch       25.000
+set strap_m8_pitch       5.200
 set strap_m9_width       1.600
 set strap_m9_spacing     1.000
-set strap_m9_pitch       25.000
+set strap_m9_pitch       5.200
 
 # Via cut pitches above M6, against the spacing rules of V6 and V8.
 set cut_pitch_m6_m7      {0.078 0.078}
