@@ -92,8 +92,10 @@ requirements.
      - The partition's own port buffer serves. If the top's port-buffer
        item lists these ports, it stays pending and a project script stands
        in.
-     - top-level sign-off run and ``scripts/check_port_buffers``, when the
-       top is routed
+     - top-level sign-off run (``port_buffers`` and ``parasitics`` stay
+       pending with a reason that names the check's limit) and
+       ``make check-port-buffers-cluster``, which passes on the routed top
+       (run record ``runs/full_pass.rst``)
    * - R9
      - With macros flush with the outer edge, outer-edge pins and macro
        escape overload the partition.
@@ -109,9 +111,10 @@ requirements.
      - medium
      - The ``axi_clk`` tree is delayed at its root to the core tree's
        latency at the spine registers.
-     - run record ``runs/cluster_route.rst`` (AXI-to-core skew at the
-       spine registers +28.2 ps at SS and +2.1 ps at FF after the tree);
-       flat timing across both levels is still to run
+     - run record ``runs/full_pass.rst`` (AXI-to-core skew at the spine
+       registers +18.2 ps at SS and +0.3 ps at FF on the routed top) and
+       ``make timing-flat``, which reports the skew with the flat timing of
+       both levels
    * - S1
      - Two partitions release in the same cycle. With ``rel_ready`` always
        high both drop their request and the arbiter takes only one, so a

@@ -114,13 +114,13 @@ check-layout-bad-cases: $(LAYOUT_BAD_CASES)
 
 $(LAYOUT_BAD_CASES): export LAYOUT_PENDING = /dev/null
 
-# A partition far below its utilization, and channels 12 um wide with a
-# cell in one
+# A partition far below its utilization, channels 12 um wide with a cell
+# in one, and a spine of 32.4 um against the floorplan's width
 check-area-bad-case:
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout_area.py cluster $(LAYOUT_BAD)/top.def $(LAYOUT_BAD)/hwd_regfile.lef \
 	    $(LAYOUT_BAD)/hwd_regfile.def > $(LAYOUT_CHECKS)/area_bad.log 2>&1; \
-	$(call expect_failures,$(LAYOUT_CHECKS)/area_bad.log,channels_y utilization_u_regfile0 utilization_u_regfile1 utilization_u_regfile2 utilization_u_regfile3)
+	$(call expect_failures,$(LAYOUT_CHECKS)/area_bad.log,channels_x channels_y utilization_u_regfile0 utilization_u_regfile1 utilization_u_regfile2 utilization_u_regfile3)
 	@python3 scripts/check_layout_area.py regfile $(LAYOUT_BAD)/hwd_regfile.def > $(LAYOUT_CHECKS)/area_regfile_bad.log 2>&1; \
 	$(call expect_failures,$(LAYOUT_CHECKS)/area_regfile_bad.log,utilization)
 
