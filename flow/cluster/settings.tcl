@@ -73,7 +73,10 @@ set south_pin_clearance  0.1
 # The floorplan keeps the south-edge pins clear of the M5 and M7 straps,
 # so it reads their offsets from here too.
 set rail_width           0.018
-set strap_m5_width       0.120
+# M5 reaches the attribute-buffer macros' M4 pin bars, and at 0.12 um each
+# crossing was a single cut: the drop at those macros was 2.8% (VDD) and
+# 3.0% (VSS). Two cuts and half the resistance brought VDD to 1.8%.
+set strap_m5_width       0.216
 set strap_m5_spacing     0.072
 set strap_m5_pitch       5.400
 set strap_m5_offset      2.700
@@ -81,9 +84,13 @@ set strap_m6_width       0.288
 set strap_m6_spacing     0.096
 set strap_m6_pitch       10.800
 set strap_m6_offset      5.400
+# The M7 straps and their vias to the partitions' M6 pins carry each
+# partition's current. With a pair every 10.8 um the drop at the partitions
+# was 4.4%. M7 may be at most 0.64 um wide (M7.W.2), so the pairs are
+# twice as dense instead.
 set strap_m7_width       0.544
 set strap_m7_spacing     0.224
-set strap_m7_pitch       10.800
+set strap_m7_pitch       5.400
 set strap_m7_offset      5.400
 # M8 and M9 carry power only, so they are nearly a sheet. Sign-off gives
 # every upper layer 0.4 ohm a square. With a pair every 25 um the drop from
@@ -106,7 +113,9 @@ set cut_pitch_m8_m9      {0.114 0.114}
 # The sensor's own straps, at offsets from its origin. M5 pairs sit west
 # and east of the signal pins (2.4 to 9.6 um), M6 pairs cross its M4 bars
 # and M7 pairs reach the M8 pair above.
-set sensor_strap_width   0.120
+# The sensor's M4 bars reach M5 through single cuts and 0.12 um straps,
+# which left its VDD pins 1.03% down against the 1% limit.
+set sensor_strap_width   0.312
 set sensor_strap_spacing 0.120
 set sensor_m5_pitch      9.600
 set sensor_m5_offset     0.600
