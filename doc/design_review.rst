@@ -112,7 +112,7 @@ requirements.
      - The ``axi_clk`` tree is delayed at its root to the core tree's
        latency at the spine registers.
      - run record ``runs/full_pass.rst`` (AXI-to-core skew at the spine
-       registers +18.2 ps at SS and +0.3 ps at FF on the routed top) and
+       registers +4.2 ps at SS and -6.0 ps at FF on the routed top) and
        ``make timing-flat``, which reports the skew with the flat timing of
        both levels
    * - S1

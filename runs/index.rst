@@ -20,4 +20,6 @@ Run                         Stage       WNS     TNS     Hold    Overflow    DRC 
 ``cluster_route``           route       -14.6   -14.6   -77.7   0 edges     48     94,229 um2 die
 ``regfile_route``           route       +137.1  0       +11.9   0 edges     0      22,711 um2 core, 50.6%
 ``placement_rebuild``       placement   +141.9  0       --      --          --     101,968 um2 die
+``full_pass`` (partition)   sign-off    +80.8   0       +12.5   0 edges     0      22,711 um2 core, 50.1%
+``full_pass`` (top)         sign-off    +63.7   0       +11.0   0 edges     0      105,012 um2 die
 ==========================  ==========  ======  ======  ======  ==========  =====  =========================

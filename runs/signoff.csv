@@ -1,4 +1,25 @@
 name,figure,value
+hwd_cluster,bench_alloc_to_write_cycles,4
+hwd_cluster,bench_droop_to_halt_cycles,3
+hwd_cluster,bench_launch_interval_cycles,16
+hwd_cluster,bench_operands_per_cycle,1.261
+hwd_cluster,bench_operands_per_cycle_sm0,1.261
+hwd_cluster,bench_operands_per_cycle_sm1,1.289
+hwd_cluster,bench_operands_per_cycle_sm2,1.263
+hwd_cluster,bench_operands_per_cycle_sm3,1.273
+hwd_cluster,cell_area_um2,1863.46
+hwd_cluster,core_area_um2,11347.5
+hwd_cluster,die_area_um2,105012
+hwd_cluster,excepted_endpoints,98
+hwd_cluster,exceptions,15
+hwd_cluster,hold_slack_ns,0.011018
+hwd_cluster,max_delays_ns,13.528
+hwd_cluster,period_ns,1.176
+hwd_cluster,power_mw,313.731
+hwd_cluster,setup_slack_ns,0.063678
+hwd_cluster,synth_cells,9169
+hwd_cluster,timed_endpoints,26604
+hwd_cluster,wire_length_um,259624
 hwd_regfile,bench_alloc_to_write_cycles,4
 hwd_regfile,bench_droop_to_halt_cycles,3
 hwd_regfile,bench_launch_interval_cycles,16

@@ -14,37 +14,43 @@ AXI4-Lite at 425 MHz.
 
 <img src="doc/layout_small.png" width="420" alt="Top level placed: four partitions, spine with attribute buffers and sensor">
 
-The design is not signed off. The partition is routed to GDS and its whole
-sign-off run ends OPEN, with its misses in `signoff/pending`. The top level
-is placed; its clock trees and route were tried on an earlier partition
-database and stop at 48 routing violations.
+The partition is signed off: its whole sign-off run ends SIGNOFF PASS.
+The top level is routed to GDS with no routing violation. Its whole
+sign-off run passes 26 checks and leaves three items open, each in
+`signoff/pending` with its figure and reason (`runs/full_pass.rst`). The
+RTL is frozen at commit `cc3c6ec` (`doc/specification.rst`, section 12.2).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. The macros have typical-only timing
-views, so every timing figure is an estimate.
+views, so every timing figure is an estimate. Sign-off figures of the
+latest whole runs are kept in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 850 MHz (1.176 ns) | routed: setup +137.1 ps at SS, hold +11.9 ps at FF; sign-off slack passes | `runs/regfile_route.rst` |
-| Core clock, top | 850 MHz | placed: +141.9 ps (ideal clocks); routed trial on an earlier partition: -14.6 ps, hold -77.7 ps | `runs/placement_rebuild.rst`, `runs/cluster_route.rst` |
-| AXI clock | 425 MHz (2.352 ns, aligned) | placed: +481.2 ps; AXI-to-core skew +28.2 ps (SS), +2.1 ps (FF) after the tree | `runs/placement_rebuild.rst`, `runs/cluster_route.rst` |
-| Sensor reference clock | 100 MHz, asynchronous | bounded crossings, met at placement | `runs/cluster_placement.rst` |
-| Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top | placement runs |
-| SLVT share | at most 32% of cells | 0.4% (routed partition), 2.1% (placed top) | `runs/regfile_route.rst` |
-| Partition utilization | 56% | 50.6% routed (45% target): at 56% the route left 181,449 violations; pending | `runs/regfile_route.rst` |
-| Channel between partitions | at most 10 um | 5.004 um | `runs/placement_rebuild.rst` |
-| Outline | near-square | 347.436 x 293.490 um, aspect 1.184 | `runs/placement_rebuild.rst` |
-| Partition cells | 26,000 planned | 23,993 at synthesis (one collector entry), 34,201 routed | `runs/regfile_synth_sizing.rst` |
-| Top cells of its own | 11,000 planned | 9,160 at synthesis | `runs/cluster_placement.rst` |
+| Core clock, partition | 850 MHz (1.176 ns) | sign-off: setup +80.8 ps (SS), hold +12.5 ps (FF) | `runs/full_pass.rst` |
+| Core clock, top | 850 MHz | sign-off: setup +63.7 ps (SS), hold +11.0 ps (FF); flat over both levels and every partition copy: setup +63.7 ps, hold +9.9 ps | `runs/full_pass.rst` |
+| AXI clock | 425 MHz (2.352 ns, aligned) | met at sign-off; AXI-to-core skew +4.2 ps (SS), -6.0 ps (FF); flat -1.2 ps, -9.6 ps | `runs/full_pass.rst` |
+| Sensor reference clock | 100 MHz, asynchronous | bounded crossings, `crossings` passes | `runs/full_pass.rst` |
+| Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top (26, 728, 728, 729); all 36 shift through (`make scan-cluster`) | `runs/full_pass.rst` |
+| SLVT share | at most 32% of cells | 0.6% (partition), 2.6% (top's own), 0.9% (whole) | `make check-slvt-cluster` |
+| Partition utilization | 56% | 50.1% routed (45% target); at 56% the route left 181,449 violations; pending | `make check-area-regfile` |
+| Channel between partitions | at most 10 um | 5.004 um | `make check-area-cluster` |
+| Outline | near-square | 357.804 x 293.490 um, aspect 1.219 | `runs/full_pass.rst` |
+| Partition cells | 26,000 planned | 23,942 at synthesis, 34,232 placed | `runs/full_pass.rst` |
+| Top cells of its own | 11,000 planned | 9,169 at synthesis | `runs/full_pass.rst` |
 | Sustained launch interval | at most 16 cycles | 16.0 | bench `test=workload` |
 | Allocation to first register write | at most 6 cycles | 4 | bench, every run |
 | Droop alert to allocation halt | at most 4 cycles | 3 | bench `test=droop` |
-| Static IR drop, partition | 1% share of 3% | 0.85% | `runs/regfile_route.rst` |
-| Static IR drop, top; sensor supply | 2% share; 1% at the sensor | not yet run | |
-| Routing, partition | zero DRC | 0 violations, LVS clean | `runs/regfile_route.rst` |
-| Routing, top | zero DRC | 48 violations (earlier partition database) | `runs/cluster_route.rst` |
+| Static IR drop, partition | 1% share of 3% | 0.853% | `runs/full_pass.rst` |
+| Static IR drop, top | 2% share of 3% | VDD under 2%; VSS 2.15% (15.1 mV at `u_regfile2`); pending | `runs/full_pass.rst` |
+| Static IR drop at the sensor | 1% | 0.83% (VDD), 0.56% (VSS) | `make check-sensor-ir-cluster` |
+| Sensor halo | no cells, no M1 to M4 wires | clean | `make check-halo-cluster` |
+| Routing, partition | zero DRC | 0 violations, DRC and LVS pass | `runs/full_pass.rst` |
+| Routing, top | zero DRC | 0 router violations, DRC and LVS pass with the partition's GDS merged | `runs/full_pass.rst` |
+| Coverage | 90% lines and branches | partition 100% and 98.8%, cluster 99.6% and 98.8% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, cluster 93.3% and 95% | sign-off `mutants` |
 
 ## Using the repository
 
@@ -57,14 +63,28 @@ The ASAP7 platform is read from the installed flow scripts
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: bench and mutants of both levels under `signoff`, both flows through placement with their checks, equivalence, floorplan check, early sign-off |
-| `make place-regfile` | partition from synthesis to legal placement |
-| `make groute-regfile` | partition global-route trial and congestion picture |
-| `make place-cluster` | top level through legal placement, with the partition's placed abstract |
-| `make bench-cluster` | testbench under `signoff --only lock,design,bench` |
+| `make test` | the checks that CI runs: bench and mutants of both levels under `signoff`, both flows through placement (the top on the placed partition's views) with their checks, equivalence, floorplan checks, early sign-off, and the bad cases of the project's own checks |
+| `make signoff` | every level from the RTL to its whole sign-off: partition, its hand-off views, top |
+| `make final-regfile`, `make views-regfile` | partition routed to GDS, and its views one corner a session |
+| `make final-cluster` | top level routed to GDS on the routed partition's views, with its picture |
+| `make signoff-regfile`, `make signoff-cluster` | whole sign-off of one level (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make check-layout-regfile`, `make check-layout-cluster` | the project's own layout checks (utilization, channels, SLVT, sensor halo, sensor IR, `smN_` ports, clock skew across levels) |
+| `make timing-flat` | flat timing of both levels with every partition copy, block budgets and the AXI-to-core skew |
+| `make scan-regfile`, `make scan-cluster` | scan shift simulation through every chain of the routed netlists |
+| `make reset-x-regfile`, `make reset-x-cluster` | four-state reset check of the RTL and the synthesized netlists |
+| `make bumps-cluster` | regenerates the package bump feed points of the top's IR analysis |
 
 `build/` holds every generated file and may be a link to a cache folder. A
-stage reruns only when the content of its inputs changes.
+stage reruns only when the content of its inputs changes. `tests/cases/`
+holds the small hand-written bad inputs that each of the project's own
+checks is seen to fail on.
+
+Two items of the top's sign-off are beyond what the command can judge and
+stay in `signoff/pending` with reasons that begin with `tool:`. Each
+`smN_` port lies on its partition pin at the die edge, so the command finds
+no buffer at the port (`port_buffers`) and no extracted wire on its net
+(`parasitics`). `make check-port-buffers-cluster` and `make timing-flat`
+stand in for both.
 
 ## Documents
 
@@ -78,12 +98,21 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- `signoff/pending` lists the partition's misses: the mutant bar over all
-  modules (24 of 30), gate-level runs stopped by a fault of the bench, and
-  the 56% utilization target.
-- The top level's clock trees, route, GDS and whole sign-off must be run
-  again on the routed partition's views; its route stops at 48 violations.
-- IR drop at the top and at the sensor's supply pins, flat timing across
-  both levels and the scan shift simulation are not yet run.
+- The top's static drop on VSS is 2.15% against its 2% share, at
+  `u_regfile2` (`signoff/pending`, `runs/full_pass.rst`).
+- The partition is placed at a 45% utilization target against the
+  specification's 56%, and routes at 50.1%; at 56% the route left 181,449
+  violations (`signoff/pending`).
+- The top's `port_buffers` and `parasitics` items stay pending with
+  `tool:` reasons, as described above.
+- Flat timing (`make timing-flat`) passes setup, hold and the AXI-to-core
+  skew at both corners and in both modes, and fails on block budgets. At
+  the inner edge the release grant into `u_regfile3` arrives 32.8 ps after
+  its 500 ps budget and a scan input of `u_regfile1` 42.0 ps after it; the
+  partitions' own margins (40.6 and 42.8 ps) absorb both. Every outer-edge
+  input row misses too, by 59 to 120 ps, because the check counts the top
+  SDC's driving cell and the clock offset between the top's reference and
+  the partition's registers against the outside share of a port that lies
+  on its pin; that is a weakness of the check, not of the layout.
 - The macro models record access times in whole nanoseconds under Verilator;
   the testbench times each access by the clock edge before it instead.
