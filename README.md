@@ -12,7 +12,7 @@ collectors), placed four times with the east pair mirrored. The analog team's
 droop and thermal sensor sits at the spine's centre, and the registers are on
 AXI4-Lite at 425 MHz.
 
-<img src="doc/layout_small.png" width="420" alt="Top level placed: four partitions, spine with attribute buffers and sensor">
+<img src="runs/pictures/cluster_routed.png" width="420" alt="Top level routed: four partitions, spine with attribute buffers and sensor">
 
 The partition is signed off: its whole sign-off run ends SIGNOFF PASS.
 The top level is routed to GDS with no routing violation. Its whole
@@ -34,7 +34,7 @@ latest whole runs are kept in `runs/signoff.csv`.
 | AXI clock | 425 MHz (2.352 ns, aligned) | met at sign-off; AXI-to-core skew +4.2 ps (SS), -6.0 ps (FF); flat -1.2 ps, -9.6 ps | `runs/full_pass.rst` |
 | Sensor reference clock | 100 MHz, asynchronous | bounded crossings, `crossings` passes | `runs/full_pass.rst` |
 | Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top (26, 728, 728, 729); all 36 shift through (`make scan-cluster`) | `runs/full_pass.rst` |
-| SLVT share | at most 32% of cells | 0.6% (partition), 2.6% (top's own), 0.9% (whole) | `make check-slvt-cluster` |
+| SLVT share | at most 32% of cells | 0.6% (partition), 1.7% (top's own), 0.8% (whole) | `make check-slvt-cluster` |
 | Partition utilization | 56% | 50.1% routed (45% target); at 56% the route left 181,449 violations; pending | `make check-area-regfile` |
 | Channel between partitions | at most 10 um | 5.004 um | `make check-area-cluster` |
 | Outline | near-square | 357.804 x 293.490 um, aspect 1.219 | `runs/full_pass.rst` |
