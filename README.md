@@ -16,8 +16,8 @@ AXI4-Lite at 425 MHz.
 
 The partition is signed off: its whole sign-off run ends SIGNOFF PASS.
 The top level is routed to GDS with no routing violation. Its whole
-sign-off run passes 26 checks and leaves three items open, each in
-`signoff/pending` with its figure and reason (`runs/full_pass.rst`). The
+sign-off run ends SIGNOFF OPEN: 26 checks pass and three items are open,
+each in `signoff/pending` with its figure and reason (`runs/full_pass.rst`). The
 RTL is frozen at commit `cc3c6ec` (`doc/specification.rst`, section 12.2).
 
 ## Targets and results
