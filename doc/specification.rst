@@ -338,6 +338,10 @@ spine registers, at SS and FF
 
 The partition's grid runs on M1 to M6 with its power pins on M6. The top's
 grid runs M7, M8 and M9 straps and drops onto every partition's M6 straps.
+The M7 straps over a partition are placed from the partition's own outline,
+so every copy, mirrored or not, meets them alike. The VSS straps there are
+the mirror image of the VDD straps, and each pin has a via of each rail
+within 1.04 um of its ends and 0.38 um of its middle.
 The package is modelled as one VDD and one VSS bump in every 50 um square,
 each a 16 um pad, and the top's IR analysis is fed at those pads on M9. The
 static drop of 3% per rail is shared as 2% for the top and 1% inside a

@@ -22,4 +22,5 @@ Run                         Stage       WNS     TNS     Hold    Overflow    DRC 
 ``placement_rebuild``       placement   +141.9  0       --      --          --     101,968 um2 die
 ``full_pass`` (partition)   sign-off    +80.8   0       +12.5   0 edges     0      22,711 um2 core, 50.1%
 ``full_pass`` (top)         sign-off    +63.7   0       +11.0   0 edges     0      105,012 um2 die
+``cluster_ir``              route       +55.6   0       +9.5    --          0      105,012 um2 die
 ==========================  ==========  ======  ======  ======  ==========  =====  =========================

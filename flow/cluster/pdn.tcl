@@ -18,7 +18,7 @@ set_voltage_domain -power VDD -ground VSS
 # Top grid
 # --------------------------------------------------------------------------
 # Rails and the M5 and M6 straps serve the spine's cells. M7 runs over the
-# whole die and drops onto the partitions' M6 straps, and M8 and M9 carry
+# spine, the partitions get M7 of their own (below), and M8 and M9 carry
 # power only. One M8 pair and one M9 pair cross over the sensor's centre,
 # so that its own straps below meet the top of the grid right above it.
 set block [ord::get_db_block]
@@ -56,10 +56,57 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # --------------------------------------------------------------------------
 # Partitions
 # --------------------------------------------------------------------------
-# The partitions' M6 straps are their supply pins, and the top's M7
-# straps cross them.
-define_pdn_grid -name partitions -macro -cells $partition_master -halo {0 0 0 0}
+# The partitions' M6 straps are their supply pins. Sign-off feeds a
+# partition's current into the middle and both ends of every pin, and the
+# 1.3 ohm/um of the 0.288 um pin up to the nearest M7 via sets most of the
+# drop. On the die's M7 pitch the VDD straps fell within 0.3 um of every
+# inner pin end and the VSS straps 0.9 to 4.9 um from it, so VSS was 5 to
+# 7 mV worse at every copy. The M7 straps over a partition therefore follow
+# its own outline: the VSS straps are the mirror image of the VDD straps, a
+# pair straddles the middle and each edge has a strap of each rail next to
+# it, in every copy, mirrored or not.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend partition_boxes [$inst getBBox] }
+}
+set partition_width  [expr {[[lindex $partition_boxes 0] xMax] - [[lindex $partition_boxes 0] xMin]}]
+set partition_height [expr {[[lindex $partition_boxes 0] yMax] - [[lindex $partition_boxes 0] yMin]}]
+
+# An even number of pitches, each no wider than the die's M7 pitch
+set strap_dbu  [expr {round($strap_m7_width * $dbu)}]
+set pair_dbu   [expr {$strap_dbu + round($strap_m7_spacing * $dbu)}]
+set span_dbu   [expr {$partition_width - $strap_dbu - $pair_dbu}]
+set pitches    [expr {2 * int(ceil($span_dbu / (2.0 * $strap_m7_pitch * $dbu)))}]
+set pitch_dbu  [expr {$span_dbu / $pitches}]
+set first_dbu  [expr {($partition_width - $pair_dbu - $pitches * $pitch_dbu) / 2}]
+puts [format "Partition M7: %d pitches of %.3f um, first strap centre %.3f um from the edge" \
+          $pitches [expr {double($pitch_dbu) / $dbu}] [expr {double($first_dbu) / $dbu}]]
+
+# The top's own M7 keeps the layer's spacing clear of the partitions' sides
+# and leaves the channel between stacked partitions. Its short pieces there
+# came within 0.14 um of the partitions' straps, which reach across the
+# channel edge to the next M8 strap. A side halo as wide as the strap
+# spacing also took away the spine's strap beside u_regfile2, and the
+# placement and clock tree that followed it left the smN_ outputs of
+# u_regfile1 2 ps short of hold.
+set halo_x [expr {[[[ord::get_db_tech] findLayer M7] getSpacing $strap_dbu $partition_height] / double($dbu)}]
+set channel_dbu ""
+foreach lower $partition_boxes {
+    foreach upper $partition_boxes {
+        if {[$upper xMin] != [$lower xMin] || [$upper yMin] <= [$lower yMax]} continue
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        if {$channel_dbu eq "" || $gap < $channel_dbu} { set channel_dbu $gap }
+    }
+}
+if {$channel_dbu eq ""} { error "no stacked $partition_master instances" }
+set halo_y [expr {(($channel_dbu + 1) / 2) / double($dbu)}]
+
+define_pdn_grid -name partitions -macro -cells $partition_master \
+                -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid partitions -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+               -pitch [expr {double($pitch_dbu) / $dbu}] -offset [expr {double($first_dbu) / $dbu}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # --------------------------------------------------------------------------
 # Attribute buffers
