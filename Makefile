@@ -249,6 +249,7 @@ include tools/cluster.mk
 # ==========================================================================
 include scripts/layout_checks.mk
 include scripts/flat_timing.mk
+include scripts/cells.mk
 include tools/sim_checks.mk
 include scripts/sim_checks.mk
 
