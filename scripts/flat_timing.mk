@@ -96,10 +96,28 @@ timing-flat: $(FLAT_REPORTS)
 # Two copies of a two-register partition. The mirrored copy's launch wire
 # misses its 500 ps inner-edge budget while its slack is met, the AXI clock
 # comes six buffers after the core clock, so a core-to-AXI path misses hold,
-# and one wire of that clock has no parasitics. The mirrored copy's edge
-# ports meet its pins without wire, which must pass. The target passes only
-# when the check fails on exactly those four.
-FLAT_CASE := tests/cases/flat_timing_bad
+# and one wire of that clock has no parasitics. The edge ports of both
+# copies lie on their pins. Their inputs take the whole outer-edge budget
+# behind the top's port driver, which must pass, and the partitions' own
+# wire to ex_valid overruns the outer-edge output budget while the slack is
+# met. The second mode budgets the launch input again at 20 ps, which both
+# copies miss. Each mode passes only when the check fails on exactly its
+# faults.
+FLAT_CASE              := tests/cases/flat_timing_bad
+FLAT_CASE_FAULTS_func  := annotation hold skew u_regfile0/outer_outputs/setup \
+                          u_regfile1/inner_inputs/setup u_regfile1/outer_outputs/setup
+FLAT_CASE_FAULTS_shift := annotation hold skew u_regfile0/outer_outputs/setup u_regfile0/shift_inputs/setup \
+                          u_regfile1/outer_outputs/setup u_regfile1/shift_inputs/setup
+
+# $(1): mode.
+flat_case_session = \
+	($(call run_flat_timing,$(1),SS,$(FLAT_DIR)/bad_case/$(1)_SS.rpt,$(FLAT_DIR)/bad_case/$(1)_SS.log)); \
+	status=$$?; \
+	failed=$$(awk '$$NF == "FAIL" { print $$1 ($$1 ~ /^u_regfile/ ? "/" $$3 "/" $$4 : "") }' \
+	          $(FLAT_DIR)/bad_case/$(1)_SS.rpt | sort | xargs); \
+	if [ $$status -ne 1 ] || [ "$$failed" != "$(strip $(FLAT_CASE_FAULTS_$(1)))" ] \
+	        || ! grep -qx 'FLAT TIMING FAILED ($(words $(FLAT_CASE_FAULTS_$(1))))' $(FLAT_DIR)/bad_case/$(1)_SS.rpt; then \
+	    echo "flat timing missed the faults of the bad case in $(1) ($$failed)"; exit 1; fi
 
 timing-flat-bad-case: FLAT_TOP                 = flat_case_top
 timing-flat-bad-case: FLAT_PARTITION           = flat_case_block
@@ -107,16 +125,13 @@ timing-flat-bad-case: FLAT_TOP_NETLIST         = $(FLAT_CASE)/top.v
 timing-flat-bad-case: FLAT_TOP_DEF             = $(FLAT_CASE)/top.def
 timing-flat-bad-case: FLAT_TOP_SPEF_SS         = $(FLAT_CASE)/top.spef
 timing-flat-bad-case: FLAT_TOP_SDC_func        = $(FLAT_CASE)/top.sdc
+timing-flat-bad-case: FLAT_TOP_SDC_shift       = $(FLAT_CASE)/top.sdc
 timing-flat-bad-case: FLAT_PARTITION_NETLIST   = $(FLAT_CASE)/block.v
 timing-flat-bad-case: FLAT_PARTITION_SPEF_SS   = $(FLAT_CASE)/block.spef
 timing-flat-bad-case: FLAT_PARTITION_SDC_func  = $(FLAT_CASE)/block.sdc
+timing-flat-bad-case: FLAT_PARTITION_SDC_shift = $(FLAT_CASE)/block.shift.sdc
 timing-flat-bad-case: $(call flat_libs,SS)
 	@mkdir -p $(FLAT_DIR)/bad_case
-	@($(call run_flat_timing,func,SS,$(FLAT_DIR)/bad_case/func_SS.rpt,$(FLAT_DIR)/bad_case/func_SS.log)); \
-	status=$$?; \
-	failed=$$(awk '$$NF == "FAIL" { print $$1 ($$1 ~ /^u_regfile/ ? "/" $$3 "/" $$4 : "") }' \
-	          $(FLAT_DIR)/bad_case/func_SS.rpt | sort | xargs); \
-	if [ $$status -ne 1 ] || [ "$$failed" != "annotation hold skew u_regfile1/inner_inputs/setup" ] \
-	        || ! grep -qx 'FLAT TIMING FAILED (4)' $(FLAT_DIR)/bad_case/func_SS.rpt; then \
-	    echo "flat timing missed the faults of the bad case ($$failed)"; exit 1; fi; \
-	echo "flat timing rejects the bad case"
+	@$(call flat_case_session,func)
+	@$(call flat_case_session,shift)
+	@echo "flat timing rejects the bad case in every mode"

@@ -11,13 +11,18 @@ proc input_file {name} {
     return $path
 }
 
-# Leaf pins on the far side of a hierarchical pin that lie inside the copy
-# and drive (output) or load (input) its net.
-proc inner_pins {boundary copy direction} {
+# The pins at which a boundary pin is timed. A top port that lies on the
+# pin stands for the pin itself. Elsewhere they are the leaf pins inside the
+# copy that drive (output) or load (input) its net.
+proc timing_pins {boundary copy direction on_pin} {
     set found {}
     set pins [$boundary connected_pin_iterator]
     while {[$pins has_next]} {
         set pin [$pins next]
+        if {$on_pin} {
+            if {[$pin is_top_level_port]} { lappend found $pin }
+            continue
+        }
         if {![$pin is_leaf] || ![string match "$copy/*" [get_full_name $pin]]} continue
         if {($direction eq "input" && [$pin is_load]) || ($direction eq "output" && [$pin is_driver])} {
             lappend found $pin
@@ -25,6 +30,23 @@ proc inner_pins {boundary copy direction} {
     }
     $pins finish
     return $found
+}
+
+# The text of a constraint file with each file that it sources in place, so
+# that later settings come later, as the timer reads them.
+proc constraint_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set expanded ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]} $line -> name]} {
+            append expanded [constraint_text [file join [file dirname $file] $name]]
+        } else {
+            append expanded $line \n
+        }
+    }
+    return $expanded
 }
 
 # A driver whose net reaches a cell input or an output port.
@@ -99,22 +121,10 @@ foreach library $::env(FLAT_LIBS) {
 # --------------------------------------------------------------------------
 # Partition budgets
 # --------------------------------------------------------------------------
-# The budgets are read from the partition's own constraints, which it was
-# closed against: its clock, its uncertainty and the port delays of each
-# group, with the files that the mode's file sources beside it.
-set sdc_text ""
-set pending [list $partition_sdc]
-while {[llength $pending]} {
-    set file [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    append sdc_text $text \n
-    foreach {- name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
-        lappend pending [file join [file dirname $file] $name]
-    }
-}
+# The budgets are read from the partition's own constraints of the mode,
+# which it was closed against: its clock, its uncertainty and the port
+# delays of each group, with the files that the mode's file sources.
+set sdc_text [constraint_text $partition_sdc]
 
 if {![regexp -line {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)} $sdc_text -> partition_clock period]} {
     error "$partition_sdc creates no clock"
@@ -136,8 +146,10 @@ foreach {- name - patterns} [regexp -all -line -inline \
 set budget_lines [regexp -all -line -inline \
     {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(min|max)\s+(\S+)\s+\$(\w+)\s*$} $sdc_text]
 if {![llength $budget_lines]} { error "$partition_sdc sets no port budget" }
+set group_order {}
 foreach {- direction side value group} $budget_lines {
     if {![dict exists $groups $group]} { error "$partition_sdc: port group $group is not defined" }
+    if {$group ni $group_order} { lappend group_order $group }
     if {[string index $value 0] eq "\$"} {
         set name [string range $value 1 end]
         if {![dict exists $values $name]} { error "$partition_sdc: $name is not set" }
@@ -205,6 +217,7 @@ close $channel
 if {![dict size $extracted]} { error "$top_spef holds no net" }
 
 set wireless {}
+set on_pin {}
 foreach copy $copies {
     foreach pin [get_pins $copy/*] {
         set net [get_nets -quiet -of_objects $pin]
@@ -212,6 +225,7 @@ foreach copy $copies {
         set ports [get_ports -quiet -of_objects $net]
         if {[llength $ports] == 1 && [llength [get_pins -quiet -of_objects $net]] == 1} {
             dict set wireless [get_full_name $net] [list $ports $pin]
+            dict set on_pin [get_full_name $pin] 1
         }
     }
 }
@@ -332,16 +346,23 @@ puts $report [format "%-12s %-80s %s" skew \
 # The point is the arrival (inputs) or required time (outputs) that the
 # partition's constraints gave the pin. Like a delay on a reference pin, it
 # counts from the late clock arrival for a launch and the early one for a
-# capture, taken as the mean over the copy's registers. The boundary is
-# taken at the partition's own port cells, so the wire between a cell and
-# its pin counts against the outside, as does the driver that the top's
-# constraints put on a port that meets a pin directly.
+# capture, taken as the mean over the copy's registers.
+#
+# A port takes the budget that the mode's constraints set last on it, as in
+# the timer, so a group that a mode budgets again leaves the common group.
+#
+# A pin that a top port lies on (the outer edge) is timed at that port,
+# which is the pin. Only the partition's share is judged there, because the
+# top's own share is its constraints' driver and clock reference and holds
+# no wire. Elsewhere the boundary is taken at the partition's own port
+# cells, so the wire between a cell and its pin counts against the outside.
 #
 # The specification budgets maximum delays only. The hold rows list the
 # same split against the partition's minimum delays, but are judged on
 # their slack, since a register straight behind a pin takes its hold time
 # from the outside.
 puts $report ""
+puts $report "# outer edge: at a port that lies on the pin the outside is the top's own constraint and is not listed"
 puts $report [format "%-12s %-5s %-14s %-5s %9s %8s %6s %8s %8s %8s  %-28s %s" \
     copy orient group check pins arrival budget outside inside slack "worst pin" result]
 foreach {label filter} [list spine [list in_spine $copies] cluster anywhere] {
@@ -353,14 +374,26 @@ foreach copy $copies {
     puts $report [format "%-12s %-5s %-14s %-5s %9d %8.1f %6s %8.1f" $copy [dict get $orientations $copy] \
         "clock mean" "" $registers $early to $late]
 
-    dict for {group entry} $groups {
-        set direction [dict get $entry direction]
-        set boundary {}
-        foreach pattern [dict get $entry patterns] {
+    set owner {}
+    foreach group $group_order {
+        set direction [dict get $groups $group direction]
+        foreach pattern [dict get $groups $group patterns] {
             set found [get_pins -quiet $copy/$pattern]
             if {![llength $found]} { error "$copy has no pin $pattern of $group" }
-            foreach pin $found { if {[get_property $pin direction] eq $direction} { lappend boundary $pin } }
+            foreach pin $found {
+                if {[get_property $pin direction] eq $direction} { dict set owner [get_full_name $pin] [list $group $pin] }
+            }
         }
+    }
+
+    foreach group $group_order {
+        set entry [dict get $groups $group]
+        set direction [dict get $entry direction]
+        set boundary {}
+        dict for {name held} $owner {
+            if {[lindex $held 0] eq $group} { lappend boundary [lindex $held 1] }
+        }
+        if {![llength $boundary]} continue
 
         foreach {check side} {setup max hold min} {
             set budget [dict get $entry $side]
@@ -375,7 +408,8 @@ foreach copy $copies {
             set timed {}
             foreach pin $boundary {
                 set name [string range [get_full_name $pin] [string length $copy/] end]
-                foreach inner [inner_pins $pin $copy $direction] {
+                set at_pin [dict exists $on_pin [get_full_name $pin]]
+                foreach inner [timing_pins $pin $copy $direction $at_pin] {
                     foreach edge {rise fall} {
                         set arrival [get_property $inner arrival_${side}_$edge]
                         set slack   [get_property $inner slack_${side}_$edge]
@@ -388,7 +422,9 @@ foreach copy $copies {
                             set outside [expr {$direction eq "input" ? $arrival - $point : $point - $required}]
                         }
                         set inside [expr {$slack - $outside}]
-                        lappend rows [list [expr {min($outside, $inside)}] [expr {$arrival - $latency}] $outside $inside $slack $name]
+                        set margin [expr {$at_pin ? $inside : min($outside, $inside)}]
+                        if {$at_pin} { set outside "" }
+                        lappend rows [list $margin [expr {$arrival - $latency}] $outside $inside $slack $name]
                         dict set timed $name 1
                     }
                 }
@@ -404,9 +440,9 @@ foreach copy $copies {
             # the least margin (setup) or slack (hold).
             set columns {}
             foreach index {1 2 3 4} {
-                set values [lmap row $rows { lindex $row $index }]
+                set values [lsearch -all -inline -not -exact [lmap row $rows { lindex $row $index }] ""]
                 set extreme [expr {$index == 1 && $check eq "setup" ? "max" : "min"}]
-                lappend columns [tcl::mathfunc::$extreme {*}$values]
+                lappend columns [expr {[llength $values] ? [format %8.1f [tcl::mathfunc::$extreme {*}$values]] : "-"}]
             }
             lassign $columns arrival outside inside slack
             if {$check eq "setup"} {
@@ -414,7 +450,7 @@ foreach copy $copies {
             } else {
                 lassign [lindex [lsort -real -index 4 $rows] 0] - - - - margin name
             }
-            puts $report [format "%-12s %-5s %-14s %-5s %9s %8.1f %6s %8.1f %8.1f %8.1f  %-28s %s" \
+            puts $report [format "%-12s %-5s %-14s %-5s %9s %8s %6s %8s %8s %8s  %-28s %s" \
                 $copy [dict get $orientations $copy] $group $check $pins $arrival $budget $outside $inside $slack $name \
                 [judge [expr {$margin >= 0}]]]
         }
