@@ -95,6 +95,21 @@ prepare_timing
 estimate_parasitics -global_routing
 report_stage groute_before
 
+# The partition's timing view times a path from the spine by its whole
+# length, so the spine's share of an inner-edge input budget goes unheld,
+# and the release grant into u_regfile3 took 533 ps of its 500. For repair
+# alone, each path from a spine register to an inner-edge input is held to
+# the budget less the spread of the spine registers' clock arrivals about
+# the partition's mean. The later stages read the constraints as written.
+set spine_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match u_regfile* [get_full_name $pin]]} { lappend spine_clock_pins $pin }
+}
+set inner_inputs [get_pins -filter "direction == input" \
+    [concat {*}[lmap index {0 1 2 3} { list u_regfile$index/lnch_* u_regfile$index/rel_ready }]]]
+set_max_delay -ignore_clock_latency [expr {$inner_input_budget_ps - $inner_budget_clock_margin_ps}] \
+              -from $spine_clock_pins -to $inner_inputs
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps

@@ -195,6 +195,10 @@ set hold_buffer_pct        30
 # Hold repair may use the delay cells, which the dont-use list bars. One of
 # them replaces about three plain buffers.
 set hold_delay_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The partitions' inner-edge input budget, and the spread of the spine
+# registers' clock arrivals about a partition's mean that repair allows for
+set inner_input_budget_ps      500
+set inner_budget_clock_margin_ps 40
 
 # --------------------------------------------------------------------------
 # Routing
