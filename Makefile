@@ -252,6 +252,7 @@ include scripts/flat_timing.mk
 include scripts/cells.mk
 include tools/sim_checks.mk
 include scripts/sim_checks.mk
+include scripts/handoff.mk
 
 # The package bumps that feed the top's IR analysis, from its power grid.
 # The file is committed, so the whole sign-off reads it from a clean checkout.
@@ -314,7 +315,8 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 	echo "the cluster floorplan check rejects the bad case"
 
 TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster \
-                check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case
+                check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case \
+                handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case
 
 # CI has no routed partition, so the top is placed on the partition's
 # placed views.

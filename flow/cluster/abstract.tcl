@@ -1,0 +1,27 @@
+# ==========================================================================
+# abstract.tcl  Top-level hand-off views of one corner
+# ==========================================================================
+
+source flow/cluster/settings.tcl
+set corner $::env(VIEW_CORNER)
+set timing_corners [list $corner $corner]
+source flow/cluster/corners.tcl
+set ::clock_tree_built 1
+open_stage final
+
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/hwd_cluster_$corner.spef
+read_spef $views_dir/hwd_cluster_$corner.spef
+
+write_timing_model -library_name hwd_cluster_$corner -cell_name $design \
+                   $views_dir/hwd_cluster_$corner.lib
+
+# Outline, pins and netlist do not depend on the corner, so the slow
+# session writes them. Fill and taps have no function and stay out.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/hwd_cluster.layout.lef
+    write_verilog -remove_cells [concat $tap_master $fill_cells] $views_dir/hwd_cluster.v
+}

@@ -73,6 +73,8 @@ The ASAP7 platform is read from the installed flow scripts
 | `make scan-regfile`, `make scan-cluster` | scan shift simulation through every chain of the routed netlists |
 | `make reset-x-regfile`, `make reset-x-cluster` | four-state reset check of the RTL and the synthesized netlists |
 | `make bumps-cluster` | regenerates the package bump feed points of the top's IR analysis |
+| `make handoff` | the views of both levels and the sensor for integration, in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, plain SDC of each mode), with the check that each SDC gives the flow's worst slack |
+| `make pin-order` | the pin tables of both levels from their routed layouts, in `doc/pins/` |
 
 `build/` holds every generated file and may be a link to a cache folder. A
 stage reruns only when the content of its inputs changes. `tests/cases/`
