@@ -101,6 +101,9 @@ report_stage groute_before
 # alone, each path from a spine register to an inner-edge input is held to
 # the budget less the spread of the spine registers' clock arrivals about
 # the partition's mean. The later stages read the constraints as written.
+# The test ports' chains into the partitions are held alike, from the
+# top's scan inputs. Their delay counts from the reference register's clock
+# arrival, so the spine's mean latency at SS is added to that limit.
 set spine_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     if {![string match u_regfile* [get_full_name $pin]]} { lappend spine_clock_pins $pin }
@@ -109,6 +112,9 @@ set inner_inputs [get_pins -filter "direction == input" \
     [concat {*}[lmap index {0 1 2 3} { list u_regfile$index/lnch_* u_regfile$index/rel_ready }]]]
 set_max_delay -ignore_clock_latency [expr {$inner_input_budget_ps - $inner_budget_clock_margin_ps}] \
               -from $spine_clock_pins -to $inner_inputs
+set_max_delay -ignore_clock_latency \
+              [expr {[mean_clock_arrival core_clk slow] + $inner_input_budget_ps - $inner_budget_clock_margin_ps}] \
+              -from [get_ports scan_in*] -to [get_pins u_regfile*/scan_in*]
 
 global_route -start_incremental
 repair_design
