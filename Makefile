@@ -81,13 +81,16 @@ $(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SD
 	$(call write_stamp)
 $(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pictures.tcl flow/regfile/pictures_view.tcl FORCE
 	$(call write_stamp)
-$(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/cts.tcl FORCE
+$(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/cts.tcl \
+                          flow/regfile/scan_order.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
-$(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
+$(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl FORCE
+	$(call write_stamp)
+$(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_eco.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/gds.sha: $(REGFILE)/results/final.def flow/regfile/merge_gds.py FORCE
 	$(call write_stamp)
@@ -137,6 +140,10 @@ $(REGFILE)/results/8_groute.odb: $(REGFILE)/stamps/global_route.sha
 $(REGFILE)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
 $(REGFILE)/results/9_route.odb: $(REGFILE)/stamps/detail_route.sha
 	$(call run_layout,flow/regfile/detail_route.tcl,$(REGFILE)/logs/9_route.log)
+
+$(REGFILE)/results/9_eco.odb: export ROUTE_CORES := $(ROUTE_CORES)
+$(REGFILE)/results/9_eco.odb: $(REGFILE)/stamps/route_eco.sha
+	$(call run_layout,flow/regfile/route_eco.tcl,$(REGFILE)/logs/9_eco.log)
 
 $(REGFILE)/results/final.odb: $(REGFILE)/stamps/final.sha
 	$(call run_layout,flow/regfile/final.tcl,$(REGFILE)/logs/final.log)

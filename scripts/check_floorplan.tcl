@@ -178,7 +178,7 @@ proc report {name ok detail} {
 # Settings of the flow
 set top_signal [lindex [split $signal_layers -] end]
 report settings [expr {abs($target_utilization - 0.56) < 1e-6 && $scan_chains == 8 &&
-                       $top_signal in {M1 M2 M3 M4 M5 M6} && $pin_channel_um <= 10.0 &&
+                       $top_signal in {M1 M2 M3 M4 M5 M6} && [tcl::mathfunc::max {*}$pin_channel_um] <= 10.0 &&
                        [llength [lsearch -all -inline -not $pin_layers {M[1-6]}]] == 0}] \
     "utilization $target_utilization, chains $scan_chains, signal layers $signal_layers, pin layers $pin_layers"
 
@@ -203,10 +203,10 @@ report utilization [expr {abs($utilization - 100.0 * $target_utilization) <= $ut
 set turned {}
 foreach macro $macros {
     lassign $macro name master x y orient
-    if {$orient ni {N FN}} { lappend turned "$name $orient" }
+    if {$orient ni {N FN S FS}} { lappend turned "$name $orient" }
 }
 report macro_orientation [expr {[llength $macros] == 8 && [llength $turned] == 0}] \
-    "[llength $macros] macros[expr {[llength $turned] ? ", turned: [join $turned {, }]" : ", all R0 or MY"}]"
+    "[llength $macros] macros[expr {[llength $turned] ? ", turned: [join $turned {, }]" : ", none turned"}]"
 
 set row_faults {}
 set channels {}
@@ -215,7 +215,7 @@ foreach row {south north} {
     foreach macro $macros {
         lassign $macro name master x y orient width height
         set at_south [expr {abs($y - $die_y1) < $position_tolerance_um}]
-        set at_north [expr {abs($y + $height - $die_y2) < $macro_y_step}]
+        set at_north [expr {abs($y + $height - $die_y2) < $position_tolerance_um}]
         if {($row eq "south" && $at_south) || ($row eq "north" && $at_north)} { lappend members $macro }
     }
     set members [lsort -real -index 2 $members]
@@ -223,8 +223,10 @@ foreach row {south north} {
         lappend row_faults "$row row holds [llength $members] macros"
         continue
     }
-    if {[lmap macro $members { lindex $macro 4 }] ne {FN N FN N}} {
-        lappend row_faults "$row row is [lmap macro $members { lindex $macro 4 }], not MY R0 MY R0"
+    # Both rows face their pins to the band: the south row is mirrored about x.
+    set expected [dict get {north {FN N FN N} south {S FS S FS}} $row]
+    if {[lmap macro $members { lindex $macro 4 }] ne $expected} {
+        lappend row_faults "$row row is [lmap macro $members { lindex $macro 4 }], not $expected"
     }
     set strip [expr {[lindex $members 0 2] - $die_x1}]
     if {abs($strip - $outer_strip_um) > $position_tolerance_um} {
@@ -233,7 +235,7 @@ foreach row {south north} {
     foreach {left right} {0 1 2 3} {
         set gap [expr {[lindex $members $right 2] - [lindex $members $left 2] - [lindex $members $left 5]}]
         lappend channels [format %.2f $gap]
-        if {abs($gap - $pin_channel_um) > $position_tolerance_um} {
+        if {abs($gap - [lindex $pin_channel_um [expr {$left / 2}]]) > $position_tolerance_um} {
             lappend row_faults [format "%s channel %d-%d is %.2f um" $row $left $right $gap]
         }
     }
@@ -247,9 +249,9 @@ set first_intrusion ""
 foreach macro $macros {
     lassign $macro name master mx my orient mw mh
     set x1 [expr {$mx - $macro_halo_um + $keepout_slack_um}]
-    set y1 [expr {$my - $macro_halo_um + $keepout_slack_um}]
+    set y1 [expr {$my - $macro_halo_y_um + $keepout_slack_um}]
     set x2 [expr {$mx + $mw + $macro_halo_um - $keepout_slack_um}]
-    set y2 [expr {$my + $mh + $macro_halo_um - $keepout_slack_um}]
+    set y2 [expr {$my + $mh + $macro_halo_y_um - $keepout_slack_um}]
     foreach cell $cells {
         lassign $cell cell_name master x y orient width height
         if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $height > $y1} {
@@ -259,7 +261,7 @@ foreach macro $macros {
     }
 }
 report keepouts [expr {$intrusions == 0}] \
-    [expr {$intrusions ? "$intrusions cells inside a ${macro_halo_um} um halo, first $first_intrusion" : "no cell within ${macro_halo_um} um of a macro"}]
+    [expr {$intrusions ? "$intrusions cells inside a macro's halo, first $first_intrusion" : "no cell within ${macro_halo_um} um of a macro's side or ${macro_halo_y_um} um of its top and bottom"}]
 
 # Pins: sides, band and layers
 set south_top 0.0

@@ -49,21 +49,24 @@ foreach inst $macros {
     $pin connect $net
 
     # The legalizer keeps new cells out of the pin channels, so the buffer
-    # is put on a free site of the channel row just below the pin.
+    # is put on a free site of the channel row nearest the pin.
     set pin_box [$pin getBBox]
     set inward [expr {[$pin_box xMin] >= [[$inst getBBox] xMax] - $dbu ? 1 : -1}]
-    set target_y [expr {[$pin_box yMin] - 2 * $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set row ""
+    set row_distance 0
     foreach candidate [$block getRows] {
         set box [$candidate getBBox]
-        if {[$box yMin] <= $target_y && $target_y < [$box yMax] &&
-            [$box xMin] <= [$pin_box xMin] + $inward * 3 * $dbu &&
-            [$pin_box xMin] + $inward * 3 * $dbu < [$box xMax]} {
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {[$box xMin] <= [$pin_box xMin] + $inward * 3 * $dbu &&
+            [$pin_box xMin] + $inward * 3 * $dbu < [$box xMax] &&
+            ($row eq "" || $distance < $row_distance)} {
             set row $candidate
+            set row_distance $distance
         }
     }
     if {$row eq ""} {
-        error "no row in the pin channel below [$inst getName]/clk"
+        error "no row in the pin channel beside [$inst getName]/clk"
     }
     set row_box [$row getBBox]
     set site_width [[$row getSite] getWidth]
@@ -91,7 +94,7 @@ foreach inst $macros {
         incr x [expr {$inward * $site_width}]
     }
     if {!$placed} {
-        error "no free site in the pin channel below [$inst getName]/clk"
+        error "no free site in the pin channel beside [$inst getName]/clk"
     }
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [$row_box yMin]
@@ -114,6 +117,18 @@ foreach blockage [$block getBlockages] {
 }
 detailed_placement
 global_connect
+
+# --------------------------------------------------------------------------
+# Scan order
+# --------------------------------------------------------------------------
+source flow/regfile/scan_order.tcl
+set report [open $reports_dir/scan_order.rpt w]
+puts $report [format "%-6s %8s %16s %16s  %-40s %s" chain length "leaf changes" "after reorder" first last]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [reorder_chain $block $chain] length before after first last
+    puts $report [format "%-6d %8d %16d %16d  %-40s %s" $chain $length $before $after $first $last]
+}
+close $report
 
 # The port budgets count from the mean register arrival, so the SDC is
 # read again once the tree stands and before any repair.
@@ -156,7 +171,7 @@ while {[llength $pending]} {
             if {![$iterm isInputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 lappend next [[$inst findITerm Y] getNet]
             } elseif {[string match SDF* [[$inst getMaster] getName]] &&
                       [[$iterm getMTerm] getName] eq "SE"} {

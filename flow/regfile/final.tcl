@@ -5,7 +5,7 @@
 source flow/regfile/settings.tcl
 source flow/regfile/corners.tcl
 set ::clock_tree_built 1
-open_stage 9_route
+open_stage 9_eco
 
 # --------------------------------------------------------------------------
 # Fill

@@ -64,9 +64,9 @@ set macro_area  [expr {8 * $macro_width * $macro_height}]
 
 # Macro columns behind the outer strip
 set macro_x [list [snap_up $outer_strip_um $site_width]]
-lappend macro_x [snap_up [expr {[lindex $macro_x 0] + $macro_width + $pin_channel_um}] $site_width]
+lappend macro_x [snap_up [expr {[lindex $macro_x 0] + $macro_width + [lindex $pin_channel_um 0]}] $site_width]
 lappend macro_x [snap_up [expr {[lindex $macro_x 1] + $macro_width + $macro_pair_gap_um}] $site_width]
-lappend macro_x [snap_up [expr {[lindex $macro_x 2] + $macro_width + $pin_channel_um}] $site_width]
+lappend macro_x [snap_up [expr {[lindex $macro_x 2] + $macro_width + [lindex $pin_channel_um 1]}] $site_width]
 set core_width [snap_up [expr {[lindex $macro_x 3] + $macro_width}] $site_width]
 
 # Core area at the target utilization
@@ -80,7 +80,7 @@ set core_height [expr {$core_area / $core_width}]
 
 # The band between the macro rows keeps at least ten rows. The north row
 # sits on the macro step, and the die ends on the next row above it.
-set least_height [expr {2 * ($macro_height + $macro_halo_um) + 10 * $row_height}]
+set least_height [expr {2 * ($macro_height + $macro_halo_y_um) + 10 * $row_height}]
 set core_height [expr {max($core_height, $least_height)}]
 set north_y [snap_up [expr {$core_height - $macro_height}] $macro_y_step]
 set core_height [snap_up [expr {$north_y + $macro_height}] $row_height]
@@ -108,7 +108,9 @@ close $report
 # Macros
 # --------------------------------------------------------------------------
 # Lanes 0 to 7 (half 0) form the south row and lanes 8 to 15 the north row.
-# Banks run west to east, each pair facing across its pin channel.
+# Banks run west to east, each pair facing across its pin channel. The pins
+# fill the lower half of a macro's edge, so the south row is mirrored about
+# the x axis to bring its pins next to the band, as the north row's are.
 set slots {}
 foreach inst $macros {
     if {![regexp $macro_name_pattern [$inst getName] -> bank half_name]} {
@@ -121,13 +123,27 @@ foreach inst $macros {
     dict set slots $bank,$half $inst
 }
 
+# Mirrored pins stay on the M4 tracks when the row stands off the die edge
+# by twice the track offset, less the macro height, on the track pitch.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
+set south_y [expr {fmod(2 * $track_origin - $macro_height, $track_step)}]
+if {$south_y < 0} { set south_y [expr {$south_y + $track_step}] }
+
 foreach bank {0 1 2 3} {
-    set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
     foreach half {0 1} {
         if {![dict exists $slots $bank,$half]} {
             error "no macro for bank $bank half $half"
         }
-        set y [expr {$half == 0 ? 0.0 : $north_y}]
+        if {$half == 0} {
+            set orient [expr {$bank % 2 == 0 ? "R180" : "MX"}]
+            set y $south_y
+        } else {
+            set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
+            set y $north_y
+        }
         place_macro -macro_name [[dict get $slots $bank,$half] getName] \
                     -location [list [lindex $macro_x $bank] $y] \
                     -orientation $orient -exact
@@ -139,8 +155,8 @@ foreach inst $macros {
 
 # Pin channels take only a share of cells, so macro pins keep room to
 # escape. The blockage stops short of the row ends, where the end caps are.
-set south_top [expr {$macro_height + $macro_halo_um}]
-set north_bottom [expr {$north_y - $macro_halo_um}]
+set south_top [expr {$south_y + $macro_height + $macro_halo_y_um}]
+set north_bottom [expr {$north_y - $macro_halo_y_um}]
 set cap_width [expr {double([[$db findMaster $tap_master] getWidth]) / $dbu + $site_width}]
 foreach bank {0 2} {
     set x1 [expr {[lindex $macro_x $bank] + $macro_width + $macro_halo_um + $cap_width}]
@@ -234,6 +250,6 @@ tapcell -distance $tap_distance_um \
         -tapcell_master $tap_master \
         -endcap_master $tap_master \
         -halo_width_x $macro_halo_um \
-        -halo_width_y $macro_halo_um
+        -halo_width_y $macro_halo_y_um
 
 save_stage 1_floorplan

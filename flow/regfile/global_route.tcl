@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_stage 7_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -verbose \
+global_route -verbose -congestion_iterations $route_iterations \
              -congestion_report_file $reports_dir/route_congestion.rpt
 
 # --------------------------------------------------------------------------

@@ -33,9 +33,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # --------------------------------------------------------------------------
 # The bank macros carry their supplies as M4 bars across the whole width,
-# so the M5 straps that pass over them drop straight onto those bars.
+# and their own M5 straps drop onto those bars. The macros draw 4 mW each,
+# so their straps stand at twice the core pitch and leave M5 over the
+# macros to the wires that cross the rows into the band.
 define_pdn_grid -name banks -macro -cells $macro_master -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+               -pitch $strap_m5_macro_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

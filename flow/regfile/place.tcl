@@ -33,7 +33,7 @@ foreach inst $macros {
     if {$x % $grid || $y % $grid} {
         error "macro $name is off the manufacturing grid"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
         error "macro $name is placed [$inst getOrient]"
     }
     if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||

@@ -23,18 +23,21 @@ set dont_use_cells {
 # Floorplan
 # --------------------------------------------------------------------------
 # Utilization counts standard cells and taps over the core less the macro
-# footprints. The growth share covers the buffers that placement and the
-# scan tree add after the outline is fixed. At 56% the band between the
-# macro rows came to 73% after the clock tree and repair, and the detailed
-# route left 181,000 violations. At 45% it routes.
-set target_utilization   0.45
-set growth_allowance     0.06
+# footprints. The growth share covers what placement, the clock tree and
+# repair add to the scan netlist, as measured on the routed partition, and
+# the north row steps up to the next macro step above the derived height.
+set target_utilization   0.56
+set growth_allowance     0.185
 
-set outer_strip_um       8.0
-set pin_channel_um       8.0
-# The halo keeps cells 2.7 um off the macros' pin edges, where every M4
-# track carries a pin. At 1.08 um the routes overflowed along those edges.
+set outer_strip_um       7.5
+# Pin channels of the west and the east pair
+set pin_channel_um       {8.0 8.0}
+# The halo keeps cells 2.7 um off the macros' pin and back edges, where
+# every M4 track carries a pin. At 1.08 um the routes overflowed along
+# those edges. The edges that face the band keep 0.54 um, so that the band
+# keeps its rows.
 set macro_halo_um        2.70
+set macro_halo_y_um      0.54
 # The two pairs stand back to back. Abutted, the macros' own M1 to M4
 # obstructions broke the spacing rule along the shared edge.
 set macro_pair_gap_um    0.432
@@ -64,6 +67,7 @@ set rail_width           0.018
 set strap_m5_width       0.120
 set strap_m5_spacing     0.072
 set strap_m5_pitch       5.400
+set strap_m5_macro_pitch 10.800
 # M6 straps every 21.6 um leave M6 to the wires that cross the macro rows.
 # At 10.8 um the global-route trial overflowed on M6.
 set strap_m6_width       0.288
@@ -97,8 +101,9 @@ set clock_skew_ps        30
 # Sign-off holds clock pins to 60 ps at the typical corner. The limit here
 # is read at the slow corner.
 set clock_sink_slew_ps   90
-# Hold keeps 15 ps beyond the 10 ps uncertainty, for the wires still to come.
-set hold_margin_ps       15
+# Hold keeps 6 ps beyond the 10 ps uncertainty, for the wires still to
+# come. At 15 ps sign-off ended 12.5 ps over, so most of that went unused.
+set hold_margin_ps       6
 # The default cap of 20% stopped hold repair short on the first tree.
 set hold_buffer_pct      30
 set scan_fanout_limit    64
@@ -113,6 +118,8 @@ set macro_clock_levels   4
 # Routing
 # --------------------------------------------------------------------------
 set bottom_routing_layer M2
+# The router's own limit of 50 rounds stopped with gcell edges still over.
+set route_iterations     100
 set top_routing_layer    M6
 set route_time_limit_s   3600
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -5,10 +5,10 @@ DESIGN hwd_regfile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 157086 133380 ) ;
 COMPONENTS 12 ;
-    - u_bank0.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 8046 0 ) FN ;
-    - u_bank1.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 49302 0 ) N ;
-    - u_bank2.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 82566 0 ) FN ;
-    - u_bank3.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 123822 0 ) N ;
+    - u_bank0.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 8046 24 ) S ;
+    - u_bank1.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 49302 24 ) FS ;
+    - u_bank2.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 82566 24 ) S ;
+    - u_bank3.u_ram_low.u_macro fakeram7_64x256 + FIXED ( 123822 24 ) FS ;
     - u_bank0.u_ram_high.u_macro fakeram7_64x256 + FIXED ( 8046 86400 ) FN ;
     - u_bank1.u_ram_high.u_macro fakeram7_64x256 + FIXED ( 49302 86400 ) E ;
     - u_bank2.u_ram_high.u_macro fakeram7_64x256 + FIXED ( 82566 86400 ) FN ;
