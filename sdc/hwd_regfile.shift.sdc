@@ -18,3 +18,23 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] hwd_regfile.common.sdc]
+
+# --------------------------------------------------------------------------
+# Test port budgets
+# --------------------------------------------------------------------------
+# The test ports are budgeted again for the 10 ns shift period, after the
+# common file gave them the functional inner-edge budgets. The top's chain
+# to the farthest partition needs about 570 ps in and 610 ps out at SS
+# (tester, port driver, wire and repeaters along the spine, tree offset),
+# rounded up to 1,000 ps each way. Minimum delays stay at 0 ps, because the
+# shift hold window does not widen with the period.
+set shift_in_ps  1000
+set shift_out_ps 1000
+
+set test_inputs  [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports {scan_out*}]
+
+set_input_delay  {*}$core_clock -max $shift_in_ps  $test_inputs
+set_input_delay  {*}$core_clock -min 0             $test_inputs
+set_output_delay {*}$core_clock -max $shift_out_ps $test_outputs
+set_output_delay {*}$core_clock -min 0             $test_outputs

@@ -24,6 +24,16 @@ output_ns = [0.0, 0.470]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
+# In shift the test ports carry the shift constraints' own budget, which
+# binds ahead of the inner edge's functional one below.
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = ["lnch_*", "rel_*", "rst_n", "scan_*", "test_mode"]
 input_ns  = [0.0, 0.500]
