@@ -284,10 +284,10 @@ signoff:
 .PHONY: test signoff signoff-cluster bumps-cluster bench-regfile bench-cluster mutants-regfile mutants-cluster
 
 bench-regfile:
-	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_regfile.bench
+	signoff run signoff/hwd_regfile.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff/hwd_regfile.bench
 
 bench-cluster:
-	signoff run signoff/hwd_cluster.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/hwd_cluster.bench
+	signoff run signoff/hwd_cluster.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff/hwd_cluster.bench
 
 # Mutant runs repeat the bench many times, so they get more cores.
 MUTANT_CORES ?= 8
@@ -321,7 +321,7 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 	    echo "the cluster floorplan check missed the faults of the bad case"; exit 1; fi; \
 	echo "the cluster floorplan check rejects the bad case"
 
-TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile ci-cluster \
+TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile,ci-cluster \
                 check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case \
                 handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case
 
