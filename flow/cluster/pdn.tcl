@@ -101,12 +101,23 @@ foreach lower $partition_boxes {
 if {$channel_dbu eq ""} { error "no stacked $partition_master instances" }
 set halo_y [expr {(($channel_dbu + 1) / 2) / double($dbu)}]
 
-define_pdn_grid -name partitions -macro -cells $partition_master \
-                -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_stripe -grid partitions -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
-               -pitch [expr {double($pitch_dbu) / $dbu}] -offset [expr {double($first_dbu) / $dbu}]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid partitions -layers {M7 M8}
+# The spine's rows start at the partitions' inner edges, and a grid's halo
+# may not reach a row, so the halo stays off the inner edge.
+set west_copies {}
+set east_copies {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    if {[$inst getOrient] eq "MY"} { lappend east_copies [$inst getName] } else { lappend west_copies [$inst getName] }
+}
+foreach {grid copies halo} [list \
+        partitions_west $west_copies [list $halo_x $halo_y 0 $halo_y] \
+        partitions_east $east_copies [list 0 $halo_y $halo_x $halo_y]] {
+    define_pdn_grid -name $grid -macro -instances $copies -halo $halo
+    add_pdn_stripe -grid $grid -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+                   -pitch [expr {double($pitch_dbu) / $dbu}] -offset [expr {double($first_dbu) / $dbu}]
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 # --------------------------------------------------------------------------
 # Attribute buffers

@@ -32,7 +32,9 @@ set dont_use_cells {
 # and the pin channel, 121% of the routable tracks at the tightest spot).
 # The width is a whole number of the macros' 0.432 um step.
 set spine_width_um       42.768
-set channel_target_um    5.0
+# The channel between stacked partitions carries only the top's power. At
+# 5 um it rounded up to 5.148 um, and the die 0.07% over its outline goal.
+set channel_target_um    4.9
 set channel_limit_um     10.0
 set pin_channel_um       10.0
 set macro_halo_um        1.08
