@@ -112,19 +112,38 @@ proc reorder_chain {block chain} {
         dict lappend leaves [$leaf getName] $unit
     }
 
-    # Leaves in nearest-neighbour order from the scan input, units likewise
-    set position [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]
-    set position [list $position [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]]
-    set ordered {}
-    while {[dict size $leaves]} {
-        set best ""
-        set best_distance 1e30
-        dict for {leaf leaf_units} $leaves {
-            foreach unit $leaf_units {
-                set d [distance $position [flop_center [lindex $unit 0]]]
-                if {$d < $best_distance} { set best_distance $d; set best $leaf }
-            }
+    # Leaves are swept by angle about the chain's centre, starting from the
+    # scan input, so that the chain also ends near its ports. Units within a
+    # leaf follow in nearest-neighbour order.
+    set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set position [list [$port_box xMin] [$port_box yMin]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        lassign [flop_center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set start_angle [expr {atan2([lindex $position 1] - $centre_y, [lindex $position 0] - $centre_x)}]
+    set pi [expr {acos(-1)}]
+    set sweep {}
+    dict for {leaf leaf_units} $leaves {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach unit $leaf_units {
+            lassign [flop_center [lindex $unit 0]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
+        set angle [expr {atan2($sum_y / [llength $leaf_units] - $centre_y, $sum_x / [llength $leaf_units] - $centre_x)}]
+        set turn [expr {fmod($angle - $start_angle + 4 * $pi, 2 * $pi)}]
+        lappend sweep [list $turn $leaf]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 0 $sweep] {
+        set best [lindex $entry 1]
         set pending [dict get $leaves $best]
         dict unset leaves $best
         while {[llength $pending]} {
@@ -145,20 +164,29 @@ proc reorder_chain {block chain} {
     if {[llength $ordered] != [llength $members]} { error "scan chain $chain lost flops in reordering" }
 
     # The scan output is reached from the last flop through buffers and
-    # inverter pairs only.
+    # inverter pairs. The new last flop takes over the dedicated part of that
+    # path, the buffers that drive nothing else, and a shared buffer keeps
+    # its functional loads on the old driver. A chain's inversion may change
+    # with it, and the scan check reads it from the netlist.
     set out_net [[[lindex $members end] findITerm QN] getNet]
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set out_load ""
-    for {set level 0} {$level < 8 && $out_load eq ""} {incr level} {
+    set dedicated 1
+    for {set level 0} {$level < 8} {incr level} {
         set driver [[$net getFirstOutput] getInst]
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             error "scan chain $chain: [$driver getName] drives its output"
         }
+        set loads [llength [$net getITerms]]
+        if {$loads - 1 + [llength [$net getBTerms]] > 1} { set dedicated 0 }
         set input [$driver findITerm A]
-        if {[$input getNet] eq $out_net} { set out_load $input }
+        if {$dedicated} { set out_load $input }
         set net [$input getNet]
+        if {$net eq $out_net} break
     }
-    if {$out_load eq ""} { error "scan chain $chain: its output is not reached from [[lindex $members end] getName]" }
+    if {$net ne $out_net} { error "scan chain $chain: its output is not reached from [[lindex $members end] getName]" }
+    if {$out_load eq ""} { error "scan chain $chain: no buffer serves its output alone" }
 
     # Rewire
     set previous [chain_input $block $chain]
