@@ -100,7 +100,7 @@ class Tracer:
                 pin = "D"
             elif cell.startswith(("BUF", "HB")):
                 pin = "A"
-            elif cell.startswith("INV"):
+            elif cell.startswith(("INV", "CKINV")):
                 trace.inversions += 1
                 pin = "A"
             else:
