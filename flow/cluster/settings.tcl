@@ -164,15 +164,18 @@ set clock_sink_slew_ps     90
 # smN_ ports join the partition pins with no cell between, so their hold in
 # both directions is met by this lead and the partition's own outer-edge
 # hold margin. On the routed views the window at the fast corner is about
-# 35 ps wide, and with the branches balanced to within 8 ps the lead
-# keeps the partitions 7 ps ahead: at -5 ps sign-off saw the smN_ inputs
-# of u_regfile1 6.4 ps short of hold and the outputs about 29 ps over.
+# 35 ps wide, and with the branches balanced to within 8 ps a lead of
+# 7 ps served the first partition. On the 56% partition sign-off saw the
+# smN_ inputs of u_regfile3 5.4 ps short of hold at that lead, with every
+# output 50 ps or more over: the extracted branches put u_regfile3 about
+# 40 ps later against the western copies than the estimate, so the lead is
+# 19 ps.
 set partition_clock_pin    core_clk
 # The branches to the partitions are mostly wire, which the fast corner
 # does not speed up, so they are balanced there, where hold binds.
 set balance_corner         fast
 set partition_clock_buffer BUFx24_ASAP7_75t_R
-set partition_clock_lead   7
+set partition_clock_lead   19
 
 # The attribute-buffer macros hang one level above a register leaf, each
 # through a buffer of its own, so they are clocked with the registers there.
