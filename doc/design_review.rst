@@ -155,3 +155,122 @@ requirements.
        after its exit has left the collectors and its pending bits are
        clear.
      - bench run ``test=operands``
+
+2. Revised partition floorplan
+==============================
+
+The partition's floorplan was revised for the specification's utilization
+(section 9.1 of the specification): the south macro row mirrored about the x
+axis so that both rows face their pins to the band, 0.54 um halos on the
+edges that face the band, sparser M5 straps over the macros, hold repaired
+to a smaller margin and scan chains reordered by clock-tree leaf. The
+revised plan was read once against the requirements alone, and its findings
+F1 to F12 are listed below with the run or check that answers each.
+
+.. list-table:: Findings on the revised partition floorplan
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Utilization leaves the keep-outs and pin channels in the free area,
+       so at 56% the band between the rows holds about 71% of its area in
+       cells, where the crossbar sits.
+     - high
+     - Confirmed: every outline tried before the south row was mirrored
+       overflowed after the clock tree, and the mirrored outline routes
+       with no fault. The partition is 54.8% utilized, 1.2 points under
+       56%, and that miss stands in the pending list.
+     - ``runs/regfile_closure.rst``, ``make check-area-regfile``
+   * - F2
+     - Each pin channel takes two full pin fields, one pin on every M4
+       track, and every escape wire must turn onto a vertical layer in a
+       2.6 um placeable strip.
+     - high
+     - Both rows face their pins to the band, so no escape wire runs more
+       than half the macro's height along its channel. The channels keep
+       15% of cells and a 2.7 um halo on each pin edge.
+     - global route after the clock tree (no edge over), routed DRC of the
+       partition's sign-off
+   * - F3
+     - Two thirds of the outer edge lies beside the macro rows, and its
+       wires reach the band only through the 7.5 um strip or over the
+       macros on M5.
+     - high
+     - The strip keeps a 2.7 um halo on the macros' back edges. With
+       0.54 um it filled up beside the first column and overflowed there.
+     - ``runs/regfile_closure.rst``, slack of the partition's sign-off on
+       the ``ex_`` and ``wb_`` ports
+   * - F4
+     - The outline leaves about 1 um a partition under the top's aspect
+       limit of 1.3.
+     - medium
+     - The partition came out 137.700 um tall, 2.2 um more than planned,
+       and the top's aspect is 1.27.
+     - ``make check-floorplan-cluster`` (outline row)
+   * - F5
+     - The width does not add up from the macros and channels, and nothing
+       keeps the mirrored east copies on the track grid.
+     - medium
+     - Each macro column snaps to the 0.054 um site grid, which adds up to
+       0.05 um a column. The top places the copies on the track grid, and
+       the routed top's DRC covers them.
+     - ``make check-floorplan-regfile`` (channels), the top's sign-off DRC
+   * - F6
+     - The outline rests on a growth allowance measured before the hold
+       changes, and the collector entries (1 to 3) are the largest size
+       driver.
+     - medium
+     - The growth is measured again on the routed partition
+       (``make cells-regfile``). The frozen RTL has one collector entry,
+       and three entries were not placed.
+     - ``make cells-regfile``; three entries not covered
+   * - F7
+     - The M5 straps over the macros stand at half density above the
+       heaviest load.
+     - medium
+     - The macros take their supply from M4 bars across their width, which
+       every M5 strap above them meets, and they draw 4 mW each.
+     - the partition's sign-off IR check
+   * - F8
+     - A macro's clock and enables sit at the end of its pin edge away
+       from the band.
+     - medium
+     - Each macro's clock buffer stands in the channel beside its clock
+       pin, and the enables are timed like every other macro input.
+     - setup at SS and hold at FF of the partition's sign-off
+   * - F9
+     - A smaller hold margin, argued from checks that sign-off does not
+       make, leaves less for the effects it leaves out and for flat timing
+       of both orientations.
+     - medium
+     - Hold keeps 6 ps beyond the 10 ps uncertainty, and the router's own
+       padding of ends that meet it narrowly stays. Sign-off and flat
+       timing of all four copies judge the result.
+     - hold of the partition's sign-off, ``make timing-flat``
+   * - F10
+     - The extra hold on the outer edge is argued from the top, though the
+       outer edge faces the lanes.
+     - low
+     - Each ``smN_`` port of the top lies on its partition pin, so the
+       top's hold window at those ports is the lanes' window, and the top
+       clocks the partitions ahead of its own registers.
+     - ``make timing-flat`` (outer-edge rows)
+   * - F11
+     - Reordering the chains after the clock tree may unbalance them or
+       break a chain, and changes the netlist after equivalence.
+     - low
+     - Each chain keeps its flops, so the lengths are unchanged. Only scan
+       inputs move, so the function is unchanged.
+     - ``make scan-regfile`` (shift through every chain), sign-off
+       ``equiv`` on the routed netlist
+   * - F12
+     - A hundred rounds of congestion repair in global routing can hide an
+       outline that does not route.
+     - low
+     - The rounds are judged by the detailed route.
+     - routed DRC of the partition's sign-off

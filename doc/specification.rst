@@ -198,38 +198,42 @@ chains invert.
 9.1 Partition
 -------------
 
-The partition's outline is derived from its first synthesis
-(``runs/regfile_synth_sizing.rst``). The standard-cell area of 3,788 um2, with
-426 um2 of growth from the scan swap, a 6% placement allowance and 116 um2 of
-taps, gives 4,724 um2 of cells. The specification's 56% would put them in
-8,503 um2, a core of 20,952 um2 with the 12,449 um2 of the eight macros, and
-that outline placed and met timing (``runs/regfile_placement.rst``). Once the
-clock tree and hold repair were in, the band between the macro rows held 73%
-of cells and the detailed route left 181,449 violations, so the outline is
-derived at 45% instead (``runs/regfile_route.rst``). The routed partition
-fills 50.6% of its core less the macros, below the specification's 56%, and
-this miss stands in the pending list. Utilization counts standard cells and
+The partition's outline is derived from its synthesized cells and their
+growth. The standard-cell area of 3,786 um2 and the 426 um2 of the scan swap
+grow by 18.5% through port buffers, timing repair, the clock tree and hold
+repair, and with the taps they are to fill the specification's 56% of the
+core less the macros. The north row then steps up onto its placement step,
+which gives a core of 156.978 x 137.700 um (21,616 um2), within the
+21,630 um2 that 56% of the frozen RTL's first routed cells gives. The routed
+partition fills 54.8% (``runs/regfile_closure.rst``), and the miss of
+1.2 points stands in the pending list. Utilization counts standard cells and
 taps over the core less the macros' footprints.
 
-The macros' pins all lie on one edge (M4), so the macros face the logic. The
-four lanes 8 to 15 macros form a row along the north edge and the four lanes
-0 to 7 macros a row along the south edge. Each row is two facing pairs (MY and
-R0) with an 8 um pin channel in each pair, so the row is 4 x 33.25 + 2 x 8 =
-149 um wide. An 8 um strip along the outer edge holds the ``ex_`` and ``wb_``
+The macros' signal pins lie on one edge (M4), one on every track, and fill
+its lower 25 um in the macro's own frame. The four lanes 8 to 15 macros form
+a row along the north edge in MY, R0, MY, R0, so their pins lie next to the
+band between the rows. The four lanes 0 to 7 macros form a row along the
+south edge mirrored about the x axis (R180, MX, R180, MX), so that their pins
+lie next to the band too, and not at the die's edge, from where every escape
+wire ran the macro's full height along its pin channel. The south row stands
+0.024 um off the die edge, which keeps the mirrored pins on the M4 tracks.
+Each row is two facing pairs with an 8 um pin channel in each pair. A
+7.5 um strip along the outer edge holds the ``ex_`` and ``wb_``
 registers, because the macros block M1 to M4 over their whole footprint and
-the 470 ps edge budget wants these registers at the pins. The two pairs of
-a row stand 0.432 um apart, because abutted macros break spacing between
-their own obstructions. This fixes the width at 157.518 um, and the
-derived area the height at 144.180 um. Macros are never turned by 90
-degrees. A 2.7 um halo keeps cells off the macros' pin edges, where every M4
-track carries a pin.
+the 470 ps edge budget wants these registers at the pins. The two pairs of a
+row stand 0.432 um apart, because abutted macros break spacing between their
+own obstructions. Macros are never turned by 90 degrees. A 2.7 um halo keeps
+cells off the macros' pin and back edges, and 0.54 um off the edges that
+face the band.
 
 Collectors, scoreboard and selector fill the band between the rows, with the
 lanes 0 to 7 logic on its south side. The ``ex_``, ``wb_`` and ``seq_`` pins
 spread along the outer edge on M4 and M6 in lane order. The inner-edge pins
 sit in the middle 30 um of the east edge. Each pin channel allows cells up to
 15% of its area, because fuller channels blocked the macros' escape wires in
-the global-route trial (``runs/regfile_groute_trial.rst``).
+the global-route trial (``runs/regfile_groute_trial.rst``). Over the macros,
+which draw 4 mW each, the M5 straps stand at twice the core pitch (10.8 um),
+which leaves M5 to the wires that cross the rows into the band.
 
 9.2 Top level
 -------------
@@ -258,16 +262,18 @@ vertical tracks in detailed routing. The route record gives the steps from
 there to a clean route.
 
 The table below gives the resulting sizes, from the routed top on the
-partition's 45% outline.
+partition's outline of section 9.1. The channel between stacked partitions
+aims at 4.9 um, which rounds up to 4.956 um on the partitions' 0.192 um
+placement step and keeps the die within the specification's 100,100 um2.
 
 ==========================  ===================
 Item                        Value
 ==========================  ===================
-Partition                   157.518 x 144.180 um
+Partition                   156.978 x 137.700 um
 Spine width                 42.768 um
-Channel between partitions  5.004 um
-Die                         357.804 x 293.490 um
-Aspect                      1.219
+Channel between partitions  4.956 um
+Die                         356.724 x 280.530 um (100,072 um2)
+Aspect                      1.272
 ==========================  ===================
 
 Partitions route on M1 to M6 and have their power pins on M6. The top routes
@@ -307,8 +313,53 @@ tree and on the partition's clock-to-output, which the partition alone does
 not see, so the top's hold window is about 15 ps narrower than the
 partition's. The partition therefore keeps 30 ps of extra hold at its outer
 outputs and 20 ps at its outer inputs (output and input minimum delays of
--30 ps and -20 ps), and the top clocks the partitions 7 ps ahead of its own
+-30 ps and -20 ps), and the top clocks the partitions 19 ps ahead of its own
 registers' mean, as section 11 gives.
+
+The test ports (``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``)
+sit on the inner edge. In shift the period is 10 ns, and their budgets are
+derived in the table below from the routed top's chains to the farthest
+partition (``u_regfile1``), at the slow corner with 5% derates.
+
+====================================  ======  ===============================  ======
+Into the partition                    ps      Out of the partition             ps
+====================================  ======  ===============================  ======
+tester at the top's port              200     wire from pin to the top's       360
+                                              port, 230 um, 5 repeaters
+driver at the top's port              20      tester at the top's port         200
+wire to the pin, 230 um, 4 repeaters  300     tree skew                        50
+top tree against partition tree       50
+total                                 570     total                            610
+====================================  ======  ===============================  ======
+
+The shift budgets round these up to 1,000 ps each way. The partition then
+has 8,965 ps from each test input to its first flop and from its last flop
+to each scan output. The minimum delays stay at 0 ps, because the hold
+window does not widen with the period. In mission mode the test ports
+take the inner edge's budgets.
+
+The budgets of each edge by mode are listed below, in ps.
+
+==================  ==================================  =====  =========  =========  ==========  ==========
+Edge                Ports                               Mode   Input max  Input min  Output max  Output min
+==================  ==================================  =====  =========  =========  ==========  ==========
+outer               ``seq_``, ``ex_``, ``wb_``          both   470        -20        470         -30
+inner               ``lnch_``, ``rel_``, ``rst_n``      both   500        0          600         0
+test, func          test ports                          func   500        0          600         0
+test, shift         test ports                          shift  1,000      0          1,000       0
+==================  ==================================  =====  =========  =========  ==========  ==========
+
+Flat timing of both levels judges every partition copy in each mode against
+that mode's budgets, from the mean clock arrival at the copy's registers.
+At the inner edge the boundary is taken at the partition's port cells, and
+the shares outside and inside must both be met. At the outer edge each
+``smN_`` port lies on its partition pin, so only the partition's share is
+judged there, from the pin. The top's share at such a port holds no wire,
+only the top's constraints. The partition's timing view times a path from
+the spine by its whole length, so the top's flow holds each path from a
+spine register or a scan input to an inner-edge input to the budget, less
+40 ps for the spread of clock arrivals, during its repair on the global
+routes.
 
 11. Clock tree and power
 ========================
@@ -318,9 +369,11 @@ inner edge. The top's ``core_clk`` tree runs up the spine from the south edge
 to the four partition clock pins, the attribute buffers and the spine
 registers, and is balanced against the partitions' insertion delay from
 their timing views. Each partition pin has a branch of its own from the
-port, delayed until the pin's arrival plus the view's insertion lies 7 ps
+port, delayed until the pin's arrival plus the view's insertion lies 19 ps
 (within 8 ps) ahead of the spine registers' mean at the fast corner, where
-hold binds. ``axi_clk`` gets its own tree near the AXI logic, delayed at its
+hold binds. The extracted branches put the north-east copy about 40 ps later
+against the western copies than the estimate on the global routes, and the
+lead leaves each copy's ``smN_`` inputs and outputs met at sign-off. ``axi_clk`` gets its own tree near the AXI logic, delayed at its
 root to the core tree's latency at the spine registers, because AXI and core
 registers exchange data every cycle. ``sns_ref_clk`` gets a small tree near
 the sensor.

@@ -23,4 +23,8 @@ Run                         Stage       WNS     TNS     Hold    Overflow    DRC 
 ``full_pass`` (partition)   sign-off    +80.8   0       +12.5   0 edges     0      22,711 um2 core, 50.1%
 ``full_pass`` (top)         sign-off    +63.7   0       +11.0   0 edges     0      105,012 um2 die
 ``cluster_ir``              route       +55.6   0       +9.5    --          0      105,012 um2 die
+``flat_timing``             flat        +63.7   0       +9.9    --          --     105,012 um2 die
+``regfile_closure``         route       +65.2   0       +7.5    0 edges     0      21,616 um2 core, 54.8%
+``closure`` (partition)     sign-off    +80.8   0       +6.6    0 edges     0      21,616 um2 core, 54.8%
+``closure`` (top)           sign-off    +54.6   0       +11.3   0 edges     0      100,072 um2 die
 ==========================  ==========  ======  ======  ======  ==========  =====  =========================

@@ -1,0 +1,188 @@
+.. ==========================================================================
+.. regfile_closure.rst  Partition outline at 56% and its cell growth
+.. ==========================================================================
+
+====================================================
+Run record: the partition at the specification's 56%
+====================================================
+
+1. Run
+======
+
+The partition was laid out again from the frozen RTL's synthesis, first at
+the old 45% outline and then at outlines derived for the specification's
+56%. Each attempt was judged on the global routes after the clock tree
+(``8_groute``), with the congestion report and the layout picture, and
+only a layout with no overflowed gcell edge went on to the detailed route.
+Layout stages ran on four threads. Setup is at SS and hold at FF, in ps.
+
+2. Cell growth
+==============
+
+The 23,942 synthesized cells became 34,232 placed ones at the 45% outline.
+``make cells-regfile`` splits the standard cells by origin, and the table
+below gives the routed partition at the 45% outline.
+
+==================================  ==============  ==============
+Origin                              Cells           Area (um2)
+==================================  ==============  ==============
+logic from synthesis                17,880          2,085
+registers and clock gates           5,880           1,735
+scan (flop growth, chain buffers)   --              429
+clock tree                          349             69
+port buffers                        1,871           133
+hold repair                         4,622           305
+setup and design repair             3,630           300
+taps                                3,044           89
+total                               37,276          5,145
+==================================  ==============  ==============
+
+Hold repair put 2,002 cells in at the clock tree and 2,620 more on the
+global routes. Traced from each hold cell to the first pin that is not
+another hold cell, 2,920 fed a scan input, 1,439 a functional D pin, 90 an
+output port and 169 other logic. Before repair at the clock tree only 33
+scan inputs were within 25 ps of failing, but on the global routes 388
+ends failed, the worst ``u_wb_queue.incoming_data[32]`` at its scan input
+by 22.9 ps. The chains had been stitched by location before the tree, and
+4,438 of their 5,839 shift paths crossed from one leaf net of the tree to
+another, each with the skew between two leaves.
+
+Two causes were cut, and one was kept.
+
+- Each chain keeps its flops and its length, but once the tree stands it
+  is ordered leaf net by leaf net (``flow/regfile/scan_order.tcl``). At the
+  first 56% outline the leaf crossings fell from 4,438 to 635 and the hold
+  cells of the clock-tree stage from 2,220 to 749.
+- Hold is repaired to 6 ps beyond the 10 ps uncertainty, in place of
+  15 ps, because the routed partition ended 12.5 ps over at sign-off.
+- The ``wb_data`` inputs (512 bits, about 2,000 hold cells at the tree)
+  carry the outer edge's 20 ps of extra hold for the top's narrower window
+  and keep it, since the top's flat hold at those pins was 14.4 to 22.5 ps
+  with it (``runs/flat_timing.rst``).
+
+The router's own hold repair also pads ends that meet the margin narrowly,
+against coupling that sign-off does not analyse: 1,860 ends and 2,279
+cells on the global routes. A layout without that padding had about 2.5%
+less cell area, but the two such layouts that were routed in detail did not
+close, and one of them did not close with the padding back either (section
+3). The cause is therefore not settled, and the kept layout has the
+padding.
+
+The standard cells of the routed partition by origin are listed below
+(``make cells-regfile``), as count and area in um2, at the 45% outline and
+at the outline kept.
+
+==================================  ====================  ====================
+Origin                              45% outline           kept outline
+==================================  ====================  ====================
+logic from synthesis                17,880 / 2,085        17,732 / 2,127
+registers and clock gates           5,880 / 1,735         5,880 / 1,736
+scan (flop growth, chain buffers)   -- / 429              -- / 429
+clock tree                          349 / 69              414 / 78
+port buffers                        1,871 / 133           1,876 / 129
+hold repair                         4,622 / 305           1,772 / 131
+setup and design repair             3,630 / 300           3,461 / 307
+taps                                3,044 / 89            2,908 / 85
+total                               37,276 / 5,145        34,043 / 5,020
+==================================  ====================  ====================
+
+The placed standard cells besides taps went from 34,232 to 31,135, against
+23,942 at synthesis. Hold repair takes 1,772 cells in place of 4,622, and
+the logic grew by 42 um2 where the design rules keep 20% of the slew limit
+in hand (section 4).
+
+3. Attempts at 56%
+==================
+
+The attempts are listed below in order, each judged on the global routes
+after the clock tree. Each row changes the row above it unless it says
+otherwise, and overflow counts gcell edges.
+
+===========================================================  =================  ========  ================
+Layout                                                       Outline (um)       Overflow  Detailed route
+===========================================================  =================  ========  ================
+45% outline (reference)                                      157.518 x 144.180  0         0
+56%, hold margin 6 ps                                        157.518 x 137.700  7         --
+strip 16 um, band-side halo 0.54 um                          165.510 x 131.220  70        --
+strip 7.5 um, scan chains by leaf                            156.978 x 137.700  7         --
+band-side halo 0.54 um                                       156.978 x 137.700  7         --
+M5 straps over the macros at 10.8 um, 100 route rounds       156.978 x 137.700  3         --
+outer pins in the middle 100 um of the edge                  156.978 x 137.700  36        --
+no cell padding                                              156.978 x 137.700  15        --
+channels 9 um, strip 6.5 um                                  156.978 x 137.700  12        --
+south row mirrored, pins next to the band (kept)             156.978 x 137.700  0         52, then 0
+===========================================================  =================  ========  ================
+
+Every overflow before the south row was mirrored lay along the pin edge of
+``u_bank1.u_ram_low``, in M4 gcell edges with 9 tracks of capacity and 10
+or 11 routes, one pin on every track. The macros' signal pins fill the
+lower 25 um of their edge, so the south row, placed like the north row, put
+its pins at the die's edge, and every escape wire ran the macro's height
+along its channel to the band. Moving the west pair's macros by up to
+0.27 um left 2 to 9 edges, so the gcell grid was not the cause. Mirrored
+about the x axis, the south row brings its pins next to the band, and the
+overflow was gone.
+
+With the south row mirrored, the outlines below were tried for a smaller
+cell area, without the router's hold padding and with hold repaired to
+8 ps. Each was judged on the global routes, and the two without overflow
+were routed in detail.
+
+===========================================================  =================  ========  ==================
+Layout (south row mirrored, no hold padding)                 Outline (um)       Overflow  Detailed route
+===========================================================  =================  ========  ==================
+56% at the same width                                        156.978 x 135.540  43        --
+strip 5.5 um, back-edge halo 0.54 um                         154.980 x 137.700  7         --
+channels 7.2 um                                              155.466 x 137.430  5 to 10   --
+west channel 8 um, east 7.2 um, 56%                          156.222 x 136.620  3         --
+same, pin-edge keep-out 4.32 um into the band                156.222 x 136.620  1         --
+same at 54.5%                                                156.222 x 138.240  0         1,416 after 29 rounds
+same, channels 8 um                                          156.978 x 137.430  0         about 1,000, stopped
+54.5%, channels 8 and 7.2 um, padding back, hold 6 ps        156.222 x 138.240  0         27,072, stopped
+===========================================================  =================  ========  ==================
+
+The detailed routes of these two layouts fell slowly and rose again at
+every new start, and the router reported that the count no longer fell.
+The kept layout's route fell steadily, to 52 faults after 20 rounds, all
+within the west pair's pin channel and its mouths (x 40 to 54 um). The
+route ECO stage (``flow/regfile/route_eco.tcl``) took the 51 signal nets
+that the report names, removed their wires, routed them again globally and
+in detail, and left no fault after one round.
+
+4. Results
+==========
+
+The first routed layout of the kept outline failed three sign-off checks.
+``equiv`` and ``rtl`` found 3 of 1,076 outputs (``wb_ready``,
+``ex_opb[234]``, ``ex_opb[297]``) and 6 of 5,847 registers whose next state
+differed, and ``gatesim`` failed 12 of 24 runs (``sm1_wb_ready is 0 outside
+reset``). Where a chain's old last flop drove its scan output through a
+buffer that also fed functional loads, the reorder had moved that buffer's
+input to the new last flop. The new last flop now takes only the buffers
+that serve the scan output alone, and the shared ones keep their driver.
+The same run read a slew of 0.388 ns against the 0.32 ns limit at SS, on a
+70 um wire from an inverter to the ``ex_opa[340]`` port buffer, 21% above
+the estimate on the global routes, so the design rules there now keep 20%
+of each limit in hand. Chains are also swept by angle about their centre,
+so that they end near their ports.
+
+The figures of each stage of the kept layout are listed below. Slack
+before the detailed route is on estimated wires, and after it on extracted
+ones.
+
+==============  ========  =====  =======  ========  =====  ===================
+Stage           WNS       TNS    Hold     Overflow  DRC    Cells (no taps)
+==============  ========  =====  =======  ========  =====  ===================
+clock tree      +20.1     0      +7.9     --        --     30,316
+global route    +46.2     0      +10.2    0         --     31,135
+routed          +65.2     0      +7.5     --        0      31,135
+==============  ========  =====  =======  ========  =====  ===================
+
+The detailed route closed with no fault after 33 rounds, so the route ECO
+stage found nothing to do. The core is 156.978 x 137.700 um (21,616 um2),
+within the specification's 21,630 um2, and the standard cells and taps fill
+54.8% of it less the macros (``make check-area-regfile``), 1.2 points under
+56%. The miss stands in the pending list.
+
+.. image:: pictures/regfile_routed.png
+   :width: 600
