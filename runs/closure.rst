@@ -111,6 +111,20 @@ scan input, mission mode, SS    ``u_regfile1`` 507.1 of 500 ps   fail
 shift mode, both corners        every budget met                 pass
 ==============================  ===============================  =======
 
+The budget rows of every copy are listed below for mission mode at SS, as
+the flat setup slack of each group and whether both shares meet the
+group's budget. In shift mode, and at FF in mission mode, every setup row
+passes.
+
+==============  ===============  ===============  ===============  ===============
+Copy            Outer inputs     Outer outputs    Inner inputs     Inner outputs
+==============  ===============  ===============  ===============  ===============
+``u_regfile0``  179.1, pass      164.8, pass      387.2, pass      356.4, pass
+``u_regfile1``  116.6, pass      235.4, pass      243.5, fail      222.0, pass
+``u_regfile2``  200.7, pass      140.5, pass      406.5, pass      373.2, pass
+``u_regfile3``  190.9, pass      153.0, pass      336.9, pass      116.0, pass
+==============  ===============  ===============  ===============  ===============
+
 The release grant into ``u_regfile3``, which took 533 ps of its 500 before,
 is met since the top's repair holds each spine path into an inner-edge
 input to the budget. The two misses come from one cause. The partition
