@@ -228,11 +228,35 @@ if {[catch {
 # --------------------------------------------------------------------------
 # Verdicts
 # --------------------------------------------------------------------------
+# A miss listed in the pending list (LAYOUT_PENDING, by default
+# signoff/pending) as clock_levels_CORNER.ITEM stays OPEN and does not fail
+# the check; a listed item that passes fails, so that its row is removed
+# once the miss is mended.
+set pending {}
+set pending_file [expr {[info exists env(LAYOUT_PENDING)] ? $env(LAYOUT_PENDING) : "$project_dir/signoff/pending"}]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp "^clock_levels_$corner\\.(\\S+)\\s+\\S" $line -> item]} { lappend pending $item }
+    }
+    close $channel
+}
 set failures 0
+set open_items 0
 proc report {name ok detail} {
-    global failures
-    puts [format "%-4s  %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} { incr failures }
+    global failures open_items pending
+    set listed [expr {$name in $pending}]
+    if {$ok && $listed} {
+        set verdict FAIL
+        set detail "$detail; listed as pending but passes"
+    } elseif {$listed} {
+        set verdict OPEN
+    } else {
+        set verdict [expr {$ok ? "PASS" : "FAIL"}]
+    }
+    puts [format "%-4s  %-24s %s" $verdict $name $detail]
+    if {$verdict eq "FAIL"} { incr failures }
+    if {$verdict eq "OPEN"} { incr open_items }
 }
 
 puts [format "corner %s, %s parasitics, %s" $corner $parasitics $env(LAYOUT_DEF)]
@@ -269,5 +293,11 @@ report partition_skew [expr {abs([lindex $worst 1]) <= $skew_limit_ps && [llengt
     [format "worst %s %+.1f ps against the spine mean (limit %.0f), partitions %.1f to %.1f ps" \
          [lindex $worst 0] [lindex $worst 1] $skew_limit_ps [tcl::mathfunc::min {*}$totals] [tcl::mathfunc::max {*}$totals]]
 
-puts [expr {$failures ? "CLOCK LEVEL CHECK FAILED ($failures, $corner)" : "CLOCK LEVEL CHECK PASSED ($corner)"}]
+if {$failures} {
+    puts "CLOCK LEVEL CHECK FAILED ($failures, $corner)"
+} elseif {$open_items} {
+    puts "CLOCK LEVEL CHECK OPEN ($open_items pending, $corner)"
+} else {
+    puts "CLOCK LEVEL CHECK PASSED ($corner)"
+}
 exit [expr {$failures ? 1 : 0}]

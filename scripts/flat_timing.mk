@@ -4,6 +4,8 @@
 # Included by the Makefile after its own rules, whose LIB_DIR it takes.
 
 FLAT_DIR           ?= build/flat_timing
+# Misses listed here are open, not failed (scripts/flat_timing.tcl).
+FLAT_PENDING       ?= signoff/pending
 FLAT_TOP_OUT       ?= build/signoff/hwd_cluster
 FLAT_PARTITION_OUT ?= build/signoff/hwd_regfile
 FLAT_MODES         := func shift
@@ -48,12 +50,12 @@ run_flat_timing = \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_TOP_DEF=$(FLAT_TOP_DEF) \
 	FLAT_TOP_SDC=$(FLAT_TOP_SDC_$(1)) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC_$(1)) \
-	FLAT_REPORT=$(3) FLAT_PATHS=$(basename $(3))_paths.rpt \
+	FLAT_REPORT=$(3) FLAT_PATHS=$(basename $(3))_paths.rpt FLAT_PENDING=$(FLAT_PENDING) \
 	timeout $(FLAT_TIME_LIMIT_S) sta -no_splash -exit scripts/flat_timing.tcl > $(4) 2>&1; \
 	status=$$?; \
 	if [ $$status -gt 1 ]; then tail -20 $(4); echo "$(4): the session stopped ($$status)"; exit 3; fi; \
 	if grep -E '^Warning ($(flat_unmatched)):' $(4); then echo "$(4): a constraint matches nothing"; exit 3; fi; \
-	if ! tail -1 $(3) | grep -Eq '^FLAT TIMING (PASSED|FAILED \([0-9]+\))$$'; then \
+	if ! tail -1 $(3) | grep -Eq '^FLAT TIMING (PASSED|FAILED \([0-9]+\)|OPEN \([0-9]+ pending\))$$'; then \
 	    echo "$(3): no verdict"; exit 3; fi; \
 	cat $(3); exit $$status
 
@@ -83,7 +85,7 @@ $(FLAT_DIR)/%.rpt: $(foreach corner,$(FLAT_CORNERS),$(call flat_libs,$(corner)))
 	@($(call run_flat_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@,$(@:.rpt=.log))) \
 	    || touch $(@:.rpt=.failed)
 
-.PHONY: timing-flat timing-flat-bad-case
+.PHONY: timing-flat timing-flat-bad-case timing-flat-bad-case-pending
 
 timing-flat: $(FLAT_REPORTS)
 	@failed=$$(ls $(FLAT_REPORTS:.rpt=.failed) 2>/dev/null | xargs -r -n1 basename | xargs); \
@@ -119,6 +121,7 @@ flat_case_session = \
 	        || ! grep -qx 'FLAT TIMING FAILED ($(words $(FLAT_CASE_FAULTS_$(1))))' $(FLAT_DIR)/bad_case/$(1)_SS.rpt; then \
 	    echo "flat timing missed the faults of the bad case in $(1) ($$failed)"; exit 1; fi
 
+timing-flat-bad-case: FLAT_PENDING             = /dev/null
 timing-flat-bad-case: FLAT_TOP                 = flat_case_top
 timing-flat-bad-case: FLAT_PARTITION           = flat_case_block
 timing-flat-bad-case: FLAT_TOP_NETLIST         = $(FLAT_CASE)/top.v
@@ -130,8 +133,30 @@ timing-flat-bad-case: FLAT_PARTITION_NETLIST   = $(FLAT_CASE)/block.v
 timing-flat-bad-case: FLAT_PARTITION_SPEF_SS   = $(FLAT_CASE)/block.spef
 timing-flat-bad-case: FLAT_PARTITION_SDC_func  = $(FLAT_CASE)/block.sdc
 timing-flat-bad-case: FLAT_PARTITION_SDC_shift = $(FLAT_CASE)/block.shift.sdc
+timing-flat-bad-case-pending: FLAT_TOP                 = flat_case_top
+timing-flat-bad-case-pending: FLAT_PARTITION           = flat_case_block
+timing-flat-bad-case-pending: FLAT_TOP_NETLIST         = $(FLAT_CASE)/top.v
+timing-flat-bad-case-pending: FLAT_TOP_DEF             = $(FLAT_CASE)/top.def
+timing-flat-bad-case-pending: FLAT_TOP_SPEF_SS         = $(FLAT_CASE)/top.spef
+timing-flat-bad-case-pending: FLAT_TOP_SDC_func        = $(FLAT_CASE)/top.sdc
+timing-flat-bad-case-pending: FLAT_TOP_SDC_shift       = $(FLAT_CASE)/top.sdc
+timing-flat-bad-case-pending: FLAT_PARTITION_NETLIST   = $(FLAT_CASE)/block.v
+timing-flat-bad-case-pending: FLAT_PARTITION_SPEF_SS   = $(FLAT_CASE)/block.spef
+timing-flat-bad-case-pending: FLAT_PARTITION_SDC_func  = $(FLAT_CASE)/block.sdc
+timing-flat-bad-case-pending: FLAT_PARTITION_SDC_shift = $(FLAT_CASE)/block.shift.sdc
 timing-flat-bad-case: $(call flat_libs,SS)
 	@mkdir -p $(FLAT_DIR)/bad_case
 	@$(call flat_case_session,func)
 	@$(call flat_case_session,shift)
+	@$(MAKE) --no-print-directory timing-flat-bad-case-pending
 	@echo "flat timing rejects the bad case in every mode"
+
+# The func session again with a pending list: the listed miss reads OPEN
+# and the listed item that passes fails.
+timing-flat-bad-case-pending: FLAT_PENDING = $(FLAT_CASE)/pending
+timing-flat-bad-case-pending: FLAT_CASE_FAULTS_func = annotation setup skew u_regfile0/outer_outputs/setup \
+                                                      u_regfile1/inner_inputs/setup u_regfile1/outer_outputs/setup
+timing-flat-bad-case-pending:
+	@mkdir -p $(FLAT_DIR)/bad_case
+	@$(call flat_case_session,func)
+	@grep -Eq '^hold .* OPEN$$' $(FLAT_DIR)/bad_case/func_SS.rpt || { echo "a listed miss did not read OPEN"; exit 1; }

@@ -88,8 +88,35 @@ proc in_spine {copies name} {
     return 1
 }
 
+# A miss listed in the pending list (FLAT_PENDING, by default
+# signoff/pending) as flat_timing_MODE_CORNER.ITEM stays OPEN and does not
+# fail the check; a listed item that passes fails, so that its row is
+# removed once the miss is mended. ITEM is annotation, setup, hold, skew
+# or COPY/GROUP/CHECK, and may hold *.
 set verdicts {}
-proc judge {passed} {
+set pending {}
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp "^flat_timing_$::env(FLAT_MODE)_$::env(FLAT_CORNER)\\.(\\S+)\\s+\\S" $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $channel
+}
+proc judge {passed item} {
+    set listed 0
+    foreach pattern $::pending {
+        if {[string match $pattern $item]} { set listed 1 }
+    }
+    if {$listed && $passed} {
+        lappend ::verdicts 0
+        return "listed-as-pending-but-passes FAIL"
+    } elseif {$listed} {
+        lappend ::verdicts open
+        return OPEN
+    }
     lappend ::verdicts $passed
     expr {$passed ? "PASS" : "FAIL"}
 }
@@ -305,7 +332,7 @@ puts $report ""
 puts $report [format "%-12s %-80s %s" check figure result]
 puts $report [format "%-12s %-80s %s" annotation \
     "[dict get $counts unannotated] loaded nets unannotated, [dict get $counts partially] partially, [dict size $wireless] port nets without wire" \
-    [judge [expr {[dict get $counts unannotated] + [dict get $counts partially] == 0}]]]
+    [judge [expr {[dict get $counts unannotated] + [dict get $counts partially] == 0}] annotation]]
 if {[llength $missing]} { puts $report "# unannotated, first of them: $missing" }
 
 # --------------------------------------------------------------------------
@@ -321,7 +348,7 @@ foreach {check side} {setup max hold min} {
     set from [get_full_name [get_property $end startpoint]]
     set to   [get_full_name [get_property $end endpoint]]
     puts $report [format "%-12s %-80s %s" $check [format "wns %8.1f  tns %10.1f  worst %s -> %s" $worst $total $from $to] \
-        [judge [expr {$worst >= 0}]]]
+        [judge [expr {$worst >= 0}] $check]]
     report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::env(FLAT_PATHS)
 }
 
@@ -336,7 +363,7 @@ set skew [expr {$axi_mean - $core_mean}]
 puts $report [format "%-12s %-80s %s" skew \
     [format "axi_clk %.1f (%d)  core_clk %.1f (%d)  axi - core %+.1f  limit %.1f" \
         $axi_mean $axi_count $core_mean $core_count $skew $skew_limit] \
-    [judge [expr {abs($skew) <= $skew_limit}]]]
+    [judge [expr {abs($skew) <= $skew_limit}] skew]]
 
 # --------------------------------------------------------------------------
 # Block budgets of every copy
@@ -432,7 +459,7 @@ foreach copy $copies {
             set pins "[dict size $timed]/[llength $boundary]"
             if {![llength $rows]} {
                 puts $report [format "%-12s %-5s %-14s %-5s %9s %8s %6s %8s %8s %8s  %-28s %s" \
-                    $copy [dict get $orientations $copy] $group $check $pins - $budget - - - - [judge 0]]
+                    $copy [dict get $orientations $copy] $group $check $pins - $budget - - - - [judge 0 $copy/$group/$check]]
                 continue
             }
 
@@ -452,7 +479,7 @@ foreach copy $copies {
             }
             puts $report [format "%-12s %-5s %-14s %-5s %9s %8s %6s %8s %8s %8s  %-28s %s" \
                 $copy [dict get $orientations $copy] $group $check $pins $arrival $budget $outside $inside $slack $name \
-                [judge [expr {$margin >= 0}]]]
+                [judge [expr {$margin >= 0}] $copy/$group/$check]]
         }
     }
 }
@@ -461,8 +488,15 @@ foreach copy $copies {
 # Verdict
 # --------------------------------------------------------------------------
 set failed [llength [lsearch -all $verdicts 0]]
+set open_items [llength [lsearch -all $verdicts open]]
 puts $report ""
-puts $report [expr {$failed ? "FLAT TIMING FAILED ($failed)" : "FLAT TIMING PASSED"}]
+if {$failed} {
+    puts $report "FLAT TIMING FAILED ($failed)"
+} elseif {$open_items} {
+    puts $report "FLAT TIMING OPEN ($open_items pending)"
+} else {
+    puts $report "FLAT TIMING PASSED"
+}
 close $report
 
 } message]} {

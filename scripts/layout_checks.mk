@@ -161,6 +161,14 @@ check-clock-levels-bad-case:
 	              asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib" \
 	    $(OPENROAD_CHECK) scripts/check_clock_levels.tcl > $(LAYOUT_CHECKS)/clock_levels_bad.log 2>&1; \
 	$(call expect_failures,$(LAYOUT_CHECKS)/clock_levels_bad.log,partition_skew)
+	@LAYOUT_PENDING=$(LAYOUT_BAD)/pending_clock_levels \
+	    LAYOUT_DEF=$(LAYOUT_BAD)/top.def PARTITION_VIEWS=$(LAYOUT_BAD) CORNER=SS SDC_FILE=$(LAYOUT_BAD)/top.sdc \
+	    STD_LIBS="asap7sc7p5t_INVBUF_RVT_CORNER_nldm_220122.lib.gz asap7sc7p5t_INVBUF_SLVT_CORNER_nldm_220122.lib.gz \
+	              asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib" \
+	    $(OPENROAD_CHECK) scripts/check_clock_levels.tcl > $(LAYOUT_CHECKS)/clock_levels_bad_pending.log 2>&1; \
+	$(call expect_failures,$(LAYOUT_CHECKS)/clock_levels_bad_pending.log,spine_tree); \
+	grep -q '^OPEN  partition_skew' $(LAYOUT_CHECKS)/clock_levels_bad_pending.log \
+	    || { echo "a listed miss did not read OPEN"; exit 1; }
 
 # A missing file, an unparsed DEF line and a log without its supply line
 # must stop every check with exit 2.
