@@ -17,10 +17,13 @@ proc center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set partition_insertion [view_insertion \
-    $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $balance_corner]].lib \
-    $partition_clock_pin]
-puts [format "partition insertion from the %s view: %.1f ps" $balance_corner $partition_insertion]
+set partition_insertion {}
+foreach corner $balance_corners {
+    dict set partition_insertion $corner [view_insertion \
+        $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $corner]].lib \
+        $partition_clock_pin]
+    puts [format "partition insertion from the %s view: %.1f ps" $corner [dict get $partition_insertion $corner]]
+}
 
 # --------------------------------------------------------------------------
 # Attribute-buffer clock pins
@@ -165,19 +168,15 @@ estimate_parasitics -placement
 # Partition clock pins
 # --------------------------------------------------------------------------
 # Each partition gets a branch of its own from the port: a buffer at the
-# south edge, a wire up the spine and a driver beside the pin. The pin's
-# arrival plus the view's insertion is then brought to the lead before the
-# spine registers' mean, by delay buffers at the root of the register tree
-# or at the foot of the branch, whichever is early.
-proc partition_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no core_clk arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
+# south edge, a trunk up the spine repeated by the spine tree's own
+# buffers, and a driver beside the pin. Built of cells alone, a branch
+# slows from the fast to the slow corner as the spine's tree does; an
+# unrepeated trunk of 235 um into u_regfile1 did not, and came 75 ps ahead
+# of the spine's mean at the slow corner while balanced at the fast one.
+# The pin's arrival plus the view's insertion is then brought to the clock
+# lead before the spine registers' mean at every balance corner, by delay
+# buffers at the root of the register tree or at the foot of the branch,
+# whichever is early.
 proc place_cell {inst x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -186,6 +185,7 @@ proc place_cell {inst x y} {
 set port_net [[$block findBTerm core_clk] getNet]
 lassign [center [$block findBTerm core_clk]] port_x port_y
 set die [$block getDieArea]
+set repeat_dbu [expr {round($partition_clock_repeat_um * $dbu)}]
 set feet {}
 foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
@@ -193,62 +193,88 @@ foreach iterm $partition_pins {
     set inward [expr {2 * $x < [$die xMin] + [$die xMax] ? 1 : -1}]
 
     set foot [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_clock_foot]
-    set trunk [odb::dbNet_create $block ${name}_clock_trunk]
+    [$foot findITerm A] connect $port_net
+    set foot_x [expr {$port_x + $inward * 3 * $dbu}]
+    set foot_y [expr {$port_y + 3 * $dbu}]
+    place_cell $foot $foot_x $foot_y
+    set driver_x [expr {$x + $inward * 2 * $dbu}]
+
+    # Repeaters at equal steps along the trunk's path: up the spine from
+    # the foot, then across to the driver.
+    set rise [expr {abs($y - $foot_y)}]
+    set run  [expr {abs($driver_x - $foot_x)}]
+    set length [expr {$rise + $run}]
+    set repeaters [expr {max(0, int(ceil(double($length) / $repeat_dbu)) - 1)}]
+    set upstream $foot
+    set trunk_index 0
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set along [expr {$length * $index / ($repeaters + 1)}]
+        if {$along <= $rise} {
+            set rx $foot_x
+            set ry [expr {$foot_y + ($y > $foot_y ? $along : -$along)}]
+        } else {
+            set rx [expr {$foot_x + ($driver_x > $foot_x ? 1 : -1) * ($along - $rise)}]
+            set ry $y
+        }
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_repeater] \
+                          ${name}_clock_repeater_$index]
+        set net [odb::dbNet_create $block ${name}_clock_trunk_$trunk_index]
+        $net setSigType CLOCK
+        [$upstream findITerm Y] connect $net
+        [$repeater findITerm A] connect $net
+        place_cell $repeater $rx $ry
+        set upstream $repeater
+        incr trunk_index
+    }
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] ${name}_clock_driver]
+    set trunk [odb::dbNet_create $block ${name}_clock_trunk_$trunk_index]
     set net [odb::dbNet_create $block ${name}_clock]
     foreach new_net [list $trunk $net] { $new_net setSigType CLOCK }
-    [$foot findITerm A] connect $port_net
-    [$foot findITerm Y] connect $trunk
+    [$upstream findITerm Y] connect $trunk
     [$driver findITerm A] connect $trunk
     [$driver findITerm Y] connect $net
     $iterm connect $net
-    place_cell $foot [expr {$port_x + $inward * 3 * $dbu}] [expr {$port_y + 3 * $dbu}]
-    place_cell $driver [expr {$x + $inward * 2 * $dbu}] $y
+    place_cell $driver $driver_x $y
+    puts [format "%s: trunk of %.1f um with %d repeaters" $name [expr {double($length) / $dbu}] $repeaters]
     lappend feet $foot
 }
 detailed_placement
 estimate_parasitics -placement
 
+set balance_parasitics {-placement}
+source flow/cluster/clock_balance.tcl
+
 # The register tree is delayed at its root until the latest partition,
-# with the lead, comes no later than the spine registers' mean.
+# with the clock lead, meets the spine registers' mean at every corner.
+# One cell of each kind goes in first, to measure its step.
 set tree_root [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 set tree_root [lindex [lsearch -all -inline -not -glob [lmap pin $tree_root { get_full_name $pin }] u_regfile*_clock_foot/*] 0]
-for {set stage 0} {1} {incr stage} {
-    set latest [tcl::mathfunc::max {*}[lmap iterm $partition_pins { partition_arrival $iterm }]]
-    set spine_latency [mean_clock_arrival core_clk $balance_corner]
-    set needed [expr {$latest + $partition_insertion + $partition_clock_lead}]
-    puts [format "core_clk root delay %2d: spine %.1f ps, latest partition %.1f ps" $stage $spine_latency \
-                 [expr {$latest + $partition_insertion}]]
-    if {$spine_latency >= $needed - $clock_delay_tolerance} break
-    if {$stage >= $clock_delay_limit} {
-        error [format "spine registers still %.1f ps early after %d buffers" [expr {$needed - $spine_latency}] $stage]
-    }
-    insert_buffer -load_pins [get_pins $tree_root] -buffer_cell $clock_delay_cell \
-                  -location [list [expr {double($port_x) / $dbu}] [expr {4.0 + $stage}]] \
-                  -buffer_name core_clk_delay_$stage -net_name core_clk_delay_$stage
-    detailed_placement
-    estimate_parasitics -placement
+set root_where {-load_pins [get_pins $tree_root]}
+set root_steps {}
+foreach kind {0 1} {
+    dict set root_steps $kind [insert_delays $kind 1 $root_where $port_x [expr {4 * $dbu}] core_clk_delay spine_mean]
+}
+set means [spine_mean]
+set latest [latest_partitions]
+set shortfall {}
+foreach corner $balance_corners {
+    dict set shortfall $corner [expr {[dict get $latest $corner] + $partition_clock_lead - [dict get $means $corner]}]
+}
+lassign [delay_mix $shortfall $root_steps [tolerances $means]] first second
+foreach kind {0 1} count [list $first $second] {
+    insert_delays $kind $count $root_where $port_x [expr {4 * $dbu}] core_clk_delay spine_mean
+}
+set means [spine_mean]
+set latest [latest_partitions]
+foreach corner $balance_corners {
+    puts [format "core_clk root delay (%s): %d + %d cells, spine %.1f ps, latest partition %.1f ps" $corner \
+                 [expr {$first + 1}] [expr {$second + 1}] [dict get $means $corner] [dict get $latest $corner]]
 }
 
-# Then each partition's branch is delayed at its foot to the same target.
-set target [expr {$spine_latency - $partition_clock_lead}]
+# Then each branch is delayed at its foot by the mix that brings it to
+# the target at both corners.
 foreach iterm $partition_pins foot $feet {
-    set name [[$iterm getInst] getName]
-    for {set stage 0} {1} {incr stage} {
-        set total [expr {[partition_arrival $iterm] + $partition_insertion}]
-        if {$total >= $target - $clock_delay_tolerance} break
-        if {$stage >= $clock_delay_limit} {
-            error [format "%s still %.1f ps ahead after %d delay buffers" $name [expr {$target - $total}] $stage]
-        }
-        lassign [center $foot] foot_x foot_y
-        insert_buffer -net [[$foot findITerm Y] getNet] -buffer_cell $clock_delay_cell \
-                      -location [list [expr {double($foot_x) / $dbu}] [expr {double($foot_y) / $dbu + 1.0 + $stage}]] \
-                      -buffer_name ${name}_clock_delay_$stage -net_name ${name}_clock_delay_$stage
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts [format "%s/%s: %d delay buffers, %.1f ps against a target of %.1f ps" $name \
-                 [[$iterm getMTerm] getName] $stage $total $target]
+    balance_branch $iterm $foot [[$iterm getInst] getName]_clock_delay
 }
 
 # --------------------------------------------------------------------------
@@ -257,8 +283,8 @@ foreach iterm $partition_pins foot $feet {
 # AXI and core registers exchange data every cycle, so axi_clk's registers
 # are clocked with the core tree's mean latency.
 for {set stage 0} {1} {incr stage} {
-    set core_latency [mean_clock_arrival core_clk $balance_corner]
-    set axi_latency  [mean_clock_arrival axi_clk $balance_corner]
+    set core_latency [mean_clock_arrival core_clk $hold_corner]
+    set axi_latency  [mean_clock_arrival axi_clk $hold_corner]
     set gap [expr {$core_latency - $axi_latency}]
     puts [format "axi_clk root delay %2d: core %.1f ps, axi %.1f ps" $stage $core_latency $axi_latency]
     if {$gap < $clock_delay_tolerance} break
@@ -311,18 +337,21 @@ prepare_timing
 estimate_parasitics -placement
 report_stage cts
 
-# Balance of the partitions against the spine registers: arrival at each
-# partition clock pin plus the view's insertion.
-set spine_latency [mean_clock_arrival core_clk $balance_corner]
+# Balance of the partitions against the spine registers at each balance
+# corner: arrival at each partition clock pin plus the view's insertion.
 set report [open $reports_dir/cts_partitions.rpt w]
-puts $report [format "%-12s %10s %10s %10s %10s" partition pin_ps insertion total_ps offset_ps]
-foreach iterm $partition_pins {
-    set arrival [partition_arrival $iterm]
-    set total [expr {$arrival + $partition_insertion}]
-    puts $report [format "%-12s %10.1f %10.1f %10.1f %10.1f" [[$iterm getInst] getName] $arrival \
-                         $partition_insertion $total [expr {$total - $spine_latency}]]
+puts $report [format "%-12s %-6s %10s %10s %10s %10s" partition corner pin_ps insertion total_ps offset_ps]
+foreach corner $balance_corners {
+    set spine_latency [mean_clock_arrival core_clk $corner]
+    set insertion [dict get $partition_insertion $corner]
+    foreach iterm $partition_pins {
+        set arrival [partition_arrival $iterm $corner]
+        set total [expr {$arrival + $insertion}]
+        puts $report [format "%-12s %-6s %10.1f %10.1f %10.1f %10.1f" [[$iterm getInst] getName] $corner \
+                             $arrival $insertion $total [expr {$total - $spine_latency}]]
+    }
+    puts $report [format "%-12s %-6s %10.1f" "spine mean" $corner $spine_latency]
 }
-puts $report [format "%-12s %10.1f" "spine mean" $spine_latency]
 close $report
 puts [exec cat $reports_dir/cts_partitions.rpt]
 

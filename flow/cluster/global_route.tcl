@@ -36,48 +36,39 @@ global_route -verbose \
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 3 [get_pins $pin]]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no core_clk arrival at $pin"
-    }
-    expr {($early + $late) / 2}
+set partition_pins {}
+set partition_insertion {}
+foreach index {0 1 2 3} {
+    lappend partition_pins [[$block findInst u_regfile$index] findITerm $partition_clock_pin]
+}
+foreach corner $balance_corners {
+    dict set partition_insertion $corner [view_insertion \
+        $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $corner]].lib \
+        $partition_clock_pin]
+}
+set balance_parasitics {-global_routing}
+source flow/cluster/clock_balance.tcl
+estimate_parasitics -global_routing
+
+# The new cells are routed in increments, with the foot free meanwhile.
+proc balance_before_insert {} {
+    global balance_foot
+    $balance_foot setDoNotTouch 0
+    [[$balance_foot findITerm Y] getNet] setDoNotTouch 0
+    global_route -start_incremental
+}
+proc balance_after_insert {} {
+    global balance_foot
+    global_route -end_incremental
+    $balance_foot setDoNotTouch 1
+    [[$balance_foot findITerm Y] getNet] setDoNotTouch 1
 }
 
-set partition_insertion [view_insertion \
-    $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $balance_corner]].lib \
-    $partition_clock_pin]
-estimate_parasitics -global_routing
-set spine_latency [mean_clock_arrival core_clk $balance_corner]
-set target [expr {$spine_latency - $partition_clock_lead}]
-foreach index {0 1 2 3} {
-    set name u_regfile$index
-    set foot [$block findInst ${name}_clock_foot]
-    if {$foot eq "NULL"} { error "no clock branch for $name" }
-    set added 0
-    while {1} {
-        set total [expr {[clock_arrival $name/$partition_clock_pin] + $partition_insertion}]
-        if {$total >= $target - $clock_delay_tolerance} break
-        if {$added >= $clock_delay_limit} {
-            error [format "%s still %.1f ps ahead after %d more delay buffers" $name [expr {$target - $total}] $added]
-        }
-        set box [$foot getBBox]
-        set foot_net [[$foot findITerm Y] getNet]
-        $foot setDoNotTouch 0
-        $foot_net setDoNotTouch 0
-        global_route -start_incremental
-        insert_buffer -net [$foot_net getName] -buffer_cell $clock_delay_cell \
-                      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 0.3 * $added}]] \
-                      -buffer_name ${name}_clock_groute_delay_$added -net_name ${name}_clock_groute_delay_$added
-        $foot setDoNotTouch 1
-        [[$foot findITerm Y] getNet] setDoNotTouch 1
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        incr added
-    }
-    puts [format "%s/%s: %d more delay buffers, %.1f ps against a target of %.1f ps" $name \
-                 $partition_clock_pin $added $total $target]
+foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]
+    set balance_foot [$block findInst ${name}_clock_foot]
+    if {$balance_foot eq "NULL"} { error "no clock branch for $name" }
+    balance_branch $iterm $balance_foot ${name}_clock_groute_delay
 }
 
 # Repair must leave the new delays as they are.

@@ -171,10 +171,16 @@ set clock_sink_slew_ps     90
 # 40 ps later against the western copies than the estimate, so the lead is
 # 19 ps.
 set partition_clock_pin    core_clk
-# The branches to the partitions are mostly wire, which the fast corner
-# does not speed up, so they are balanced there, where hold binds.
-set balance_corner         fast
+# The branches are balanced at both corners: the fast one, where hold
+# binds, and the slow one, where the clock-level budget of the
+# specification section 10 was missed by the branch of u_regfile1 while it
+# was mostly wire. Their trunks are repeated by the spine tree's largest
+# buffer every 60 um, so that their delay is the cells'.
+set balance_corners        {slow fast}
+set hold_corner            fast
 set partition_clock_buffer BUFx24_ASAP7_75t_R
+set partition_clock_repeater BUFx12_ASAP7_75t_R
+set partition_clock_repeat_um 60
 set partition_clock_lead   19
 
 # The attribute-buffer macros hang one level above a register leaf, each
@@ -186,6 +192,10 @@ set macro_clock_buffer     BUFx8_ASAP7_75t_R
 # Clocks and branches are delayed by buffers in series, each about 16 ps
 # at the fast corner, until they come within half a buffer of their target.
 set clock_delay_cell       BUFx4_ASAP7_75t_R
+# The partition branches and the register tree's root also take the tree's
+# BUFx12 in its super-low threshold, which slows least from the fast to the
+# slow corner (flow/cluster/clock_balance.tcl).
+set clock_delay_cell_flat  BUFx12_ASAP7_75t_SL
 set clock_delay_limit      30
 set clock_delay_tolerance  8
 set sensor_clock_buffer    BUFx4_ASAP7_75t_R
