@@ -81,10 +81,11 @@ $(CLUSTER)/stamps/detail_place.sha: $(CLUSTER)/results/5_stitch.odb $(CLUSTER_FL
 $(CLUSTER)/stamps/pictures.sha: $(CLUSTER)/results/6_detail.def flow/cluster/pictures.tcl \
                                 flow/cluster/pictures_view.tcl FORCE
 	$(call write_stamp)
-$(CLUSTER)/stamps/cts.sha: $(CLUSTER)/results/6_detail.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/cts.tcl FORCE
+$(CLUSTER)/stamps/cts.sha: $(CLUSTER)/results/6_detail.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/cts.tcl \
+                           flow/cluster/clock_balance.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/global_route.sha: $(CLUSTER)/results/7_cts.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
-                                    flow/cluster/global_route.tcl FORCE
+                                    flow/cluster/global_route.tcl flow/cluster/clock_balance.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/detail_route.sha: $(CLUSTER)/results/8_groute.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
                                     flow/cluster/detail_route.tcl FORCE
