@@ -214,11 +214,14 @@ proc track_y {layer y} {
 # The M6 straps of the power grid run to the die edge, where they shut in
 # any M6 pin beside them (the router found no way into 27 such pins). A
 # pin that falls near a strap pair goes on M4 instead.
+# The pairs are the power grid's own (m6_pair_middles in the settings).
+set m6_middles [m6_pair_middles $core_height]
 proc near_strap {y} {
-    global strap_m6_pitch strap_m6_width strap_m6_spacing pin_strap_clearance_um
-    set pair_middle [expr {$strap_m6_pitch / 2 + ($strap_m6_width + $strap_m6_spacing) / 2}]
-    set offset [expr {fmod($y - $pair_middle + 1.5 * $strap_m6_pitch, $strap_m6_pitch) - $strap_m6_pitch / 2}]
-    expr {abs($offset) < $strap_m6_width + $strap_m6_spacing / 2 + $pin_strap_clearance_um}
+    global m6_middles strap_m6_width strap_m6_spacing pin_strap_clearance_um
+    foreach middle $m6_middles {
+        if {abs($y - $middle) < $strap_m6_width + $strap_m6_spacing / 2 + $pin_strap_clearance_um} { return 1 }
+    }
+    return 0
 }
 
 proc spread_pins {names x y_low y_high} {

@@ -19,12 +19,45 @@ set_voltage_domain -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # M6 straps become the block pins that the top's grid drops onto.
 define_pdn_grid -name core -pins {M6}
+# Both strap patterns come from the outline (strap_plan and
+# m6_pair_middles in the settings), so that a pair of each rail stands near
+# every edge, and the east pair's mirrored copies see the same pattern as
+# the west pair's.
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set core_dbu [$block getDbUnitsPerMicron]
+set core_width_um  [expr {double([$core_box dx]) / $core_dbu}]
+set core_height_um [expr {double([$core_box dy]) / $core_dbu}]
+lassign [strap_plan $core_width_um $strap_m5_width $strap_m5_spacing $strap_m5_pitch] m5_offset m5_count m5_pitch
+set pair_half [expr {$strap_m6_width + $strap_m6_spacing / 2}]
+set edge_offset [expr {$strap_edge_um - $pair_half}]
+set edge_pitch  [expr {$core_height_um - 2 * $strap_edge_um}]
+puts [format "M5 straps: %d pairs from %.3f um at %.3f um; M6 pair middles: %s" \
+          $m5_count $m5_offset $m5_pitch [lmap y [m6_pair_middles $core_height_um] { format %.3f $y }]]
+
+# No M6 pair may stand on a macro row's edge that faces the band.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    foreach edge [list [$box yMin] [$box yMax]] {
+        set edge [expr {double($edge) / $core_dbu}]
+        if {$edge < 1.0 || $edge > $core_height_um - 1.0} continue
+        foreach middle [m6_pair_middles $core_height_um] {
+            if {abs($middle - $edge) < $strap_band_clearance_um} {
+                error [format "M6 pair at %.3f um stands %.2f um from the macro edge at %.3f um (at least %.1f)" \
+                           $middle [expr {abs($middle - $edge)}] $edge $strap_band_clearance_um]
+            }
+        }
+    }
+}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
-               -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
+               -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
                -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
+               -pitch $edge_pitch -offset $edge_offset -number_of_straps 2 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

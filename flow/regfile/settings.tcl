@@ -73,6 +73,44 @@ set strap_m5_macro_pitch 10.800
 set strap_m6_width       0.288
 set strap_m6_spacing     0.096
 set strap_m6_pitch       21.600
+# The M5 pattern keeps its pitch and is centred on the outline, which
+# leaves about 2.9 um at each edge. The M6 pattern keeps the 21.6 um pitch
+# from half a pitch above the south edge, on which the routes were closed,
+# and adds a pair at strap_edge_um from the south and north edges. Started
+# half a pitch from the south edge alone, it left the top 19 um of the
+# 137.7 um outline without M6, and the north-west corner of the outer
+# strip dropped 1.9% over the M5 straps from below. A pattern centred on
+# the outline at 21.6 um put pairs on both band edges, and one of eight
+# pairs at 19 um put a pair 6 um inside each macro row's band edge; the
+# detailed routes of both kept over 1,280 faults in the west pin channel's
+# mouths.
+set strap_edge_min_um    2.0
+set strap_edge_um        2.4
+set strap_band_clearance_um 4.0
+
+# Offset of the first pair's low edge and the number of pairs of a pattern
+# at the given pitch, centred on an extent.
+proc strap_plan {extent width spacing pitch} {
+    global strap_edge_min_um
+    set pair [expr {2 * $width + $spacing}]
+    set count [expr {int(floor(($extent - $pair - 2 * $strap_edge_min_um) / $pitch + 1e-9)) + 1}]
+    set offset [expr {($extent - ($count - 1) * $pitch - $pair) / 2.0}]
+    list [expr {round($offset * 1000) / 1000.0}] $count $pitch
+}
+
+# Middles of the M6 pairs on a core of the given height: the pattern at
+# the pitch, then the two edge pairs.
+proc m6_pair_middles {height} {
+    global strap_m6_pitch strap_m6_width strap_m6_spacing strap_edge_um
+    set pair [expr {2 * $strap_m6_width + $strap_m6_spacing}]
+    set middles {}
+    for {set low [expr {$strap_m6_pitch / 2}]} {$low + $pair <= $height - $strap_edge_um} \
+        {set low [expr {$low + $strap_m6_pitch}]} {
+        lappend middles [expr {$low + $pair / 2}]
+    }
+    lappend middles $strap_edge_um [expr {$height - $strap_edge_um}]
+    lsort -real $middles
+}
 
 # --------------------------------------------------------------------------
 # Placement
