@@ -92,7 +92,7 @@ and the die to 100,168 um2, over its 100,100 um2 goal, so the target is
 top's timing at sign-off missed hold by 5.4 ps at 8 of the ``smN_`` inputs
 of ``u_regfile3``, while every ``smN_`` output had 50 ps or more. The
 extracted branches put ``u_regfile3`` about 40 ps later against the western
-copies than the estimate on the global routes, and with a lead of 19 ps the
+copies than the estimate on the global routes, and with a clock lead of 19 ps the
 whole sign-off passes hold with +11.3 ps.
 
 4. Flat timing and the project's checks

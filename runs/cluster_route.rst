@@ -39,7 +39,7 @@ short. The partition pins are therefore taken off before the tree is built.
 Each partition gets a branch of its own from the port (a buffer at the
 south edge and a BUFx24 beside the pin), and the branch or the register
 tree's root is delayed until the pin's arrival plus the view's insertion
-lies a set lead before the spine registers' mean. The insertion is read
+lies a set clock lead before the spine registers' mean. The insertion is read
 from the partition's timing view, so the balance follows the routed views.
 
 The branches are mostly the wire into the heavy pin, which the fast corner
@@ -159,7 +159,7 @@ so no repair reaches them. With the placed views the window that they
 leave is negative: their inputs want the partition clocked at least
 10 ps before the spine's mean, and their outputs, with 41 ps of
 clock-to-output, want it clocked later, and the 5% derates on about 330 ps
-of latency on each side take more than the window. The lead of 27 ps sets
+of latency on each side take more than the window. The clock lead of 27 ps sets
 the partitions near the middle, where both directions miss by 20 to 40 ps.
 The routed setup miss is the bounded ``core_rst_n`` path to its first
 synchronizer stage.

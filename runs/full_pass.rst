@@ -69,7 +69,7 @@ clock offset mends both. The top times these ports with 5% derates on
 about 350 ps of its own tree and on the partition's clock-to-output, which
 the partition alone does not see. The partition now keeps extra hold at its
 outer edge (output and input minimum delays of -30 ps and -20 ps), and the
-top puts the partitions 7 ps ahead of its registers' mean. At a lead of
+top puts the partitions 7 ps ahead of its registers' mean. At a clock lead of
 -5 ps sign-off saw the inputs of ``u_regfile1`` 6.4 ps short.
 
 The clock latencies at the registers of the routed top (flow report, one

@@ -173,8 +173,8 @@ estimate_parasitics -placement
 # slows from the fast to the slow corner as the spine's tree does; an
 # unrepeated trunk of 235 um into u_regfile1 did not, and came 75 ps ahead
 # of the spine's mean at the slow corner while balanced at the fast one.
-# The pin's arrival plus the view's insertion is then brought to the clock
-# lead before the spine registers' mean at every balance corner, by delay
+# The pin's arrival plus the view's insertion is then brought to the
+# clock lead before the spine registers' mean at every balance corner, by delay
 # buffers at the root of the register tree or at the foot of the branch,
 # whichever is early.
 proc place_cell {inst x y} {

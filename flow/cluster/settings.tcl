@@ -160,15 +160,16 @@ set clock_sink_slew_ps     90
 
 # Each partition clock pin gets a branch of its own from the port, delayed
 # so that the pin's arrival and the view's insertion come this much ahead
-# of the spine registers' mean (a negative lead puts them after it). The
+# of the spine registers' mean, the clock lead (a negative clock lead puts
+# them after it). The
 # smN_ ports join the partition pins with no cell between, so their hold in
-# both directions is met by this lead and the partition's own outer-edge
+# both directions is met by this clock lead and the partition's own outer-edge
 # hold margin. On the routed views the window at the fast corner is about
-# 35 ps wide, and with the branches balanced to within 8 ps a lead of
+# 35 ps wide, and with the branches balanced to within 8 ps a clock lead of
 # 7 ps served the first partition. On the 56% partition sign-off saw the
-# smN_ inputs of u_regfile3 5.4 ps short of hold at that lead, with every
+# smN_ inputs of u_regfile3 5.4 ps short of hold at that clock lead, with every
 # output 50 ps or more over: the extracted branches put u_regfile3 about
-# 40 ps later against the western copies than the estimate, so the lead is
+# 40 ps later against the western copies than the estimate, so the clock lead is
 # 19 ps.
 set partition_clock_pin    core_clk
 # The branches are balanced at both corners: the fast one, where hold
