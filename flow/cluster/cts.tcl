@@ -246,29 +246,37 @@ source flow/cluster/clock_balance.tcl
 
 # The register tree is delayed at its root until the latest partition,
 # with the clock lead, meets the spine registers' mean at every corner.
-# One cell of each kind goes in first, to measure its step.
+# One cell of each kind goes in first, to measure its step, then the mix
+# in up to three rounds, each with the steps that the last one measured.
 set tree_root [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 set tree_root [lindex [lsearch -all -inline -not -glob [lmap pin $tree_root { get_full_name $pin }] u_regfile*_clock_foot/*] 0]
 set root_where {-load_pins [get_pins $tree_root]}
 set root_steps {}
+set root_cells {1 1}
 foreach kind {0 1} {
     dict set root_steps $kind [insert_delays $kind 1 $root_where $port_x [expr {4 * $dbu}] core_clk_delay spine_mean]
 }
-set means [spine_mean]
-set latest [latest_partitions]
-set shortfall {}
-foreach corner $balance_corners {
-    dict set shortfall $corner [expr {[dict get $latest $corner] + $partition_clock_lead - [dict get $means $corner]}]
-}
-lassign [delay_mix $shortfall $root_steps [tolerances $means]] first second
-foreach kind {0 1} count [list $first $second] {
-    insert_delays $kind $count $root_where $port_x [expr {4 * $dbu}] core_clk_delay spine_mean
+for {set round 0} {$round < 3} {incr round} {
+    set means [spine_mean]
+    set latest [latest_partitions]
+    set shortfall {}
+    foreach corner $balance_corners {
+        dict set shortfall $corner [expr {[dict get $latest $corner] + $partition_clock_lead - [dict get $means $corner]}]
+    }
+    lassign [delay_mix $shortfall $root_steps [tolerances $means]] first second
+    if {$first + $second == 0} break
+    foreach kind {0 1} count [list $first $second] {
+        if {$count == 0} continue
+        dict set root_steps $kind [insert_delays $kind $count $root_where $port_x [expr {4 * $dbu}] \
+                                       core_clk_delay spine_mean]
+        lset root_cells $kind [expr {[lindex $root_cells $kind] + $count}]
+    }
 }
 set means [spine_mean]
 set latest [latest_partitions]
 foreach corner $balance_corners {
     puts [format "core_clk root delay (%s): %d + %d cells, spine %.1f ps, latest partition %.1f ps" $corner \
-                 [expr {$first + 1}] [expr {$second + 1}] [dict get $means $corner] [dict get $latest $corner]]
+                 {*}$root_cells [dict get $means $corner] [dict get $latest $corner]]
 }
 
 # Then each branch is delayed at its foot by the mix that brings it to
