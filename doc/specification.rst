@@ -366,17 +366,28 @@ routes.
 
 Each partition builds its own tree from ``core_clk`` at the middle of its
 inner edge. The top's ``core_clk`` tree runs up the spine from the south edge
-to the four partition clock pins, the attribute buffers and the spine
-registers, and is balanced against the partitions' insertion delay from
-their timing views. Each partition pin has a branch of its own from the
-port, delayed until the pin's arrival plus the view's insertion lies 19 ps
-(within 8 ps) ahead of the spine registers' mean at the fast corner, where
-hold binds. The extracted branches put the north-east copy about 40 ps later
-against the western copies than the estimate on the global routes, and the
-lead leaves each copy's ``smN_`` inputs and outputs met at sign-off. ``axi_clk`` gets its own tree near the AXI logic, delayed at its
-root to the core tree's latency at the spine registers, because AXI and core
-registers exchange data every cycle. ``sns_ref_clk`` gets a small tree near
-the sensor.
+to the attribute buffers and the spine registers, and each partition clock
+pin has a branch of its own from the port: a ``BUFx12f`` foot at the port,
+a trunk up the spine repeated by the spine tree's ``BUFx12`` every 60 um,
+and a ``BUFx24`` driver beside the pin. A branch is thus built of cells,
+as the spine's tree is, and follows it from one corner to the other; the
+unrepeated trunk of 235 um into ``u_regfile1`` had not, and came 75 ps
+ahead of the spine registers' mean at SS while it was balanced at FF.
+
+The partition's own tree slows by 1.79 times from FF to SS and a chain of
+standard-threshold ``BUFx4`` by 1.94 times, so no single delay cell keeps a
+branch balanced at both corners. The delays at the root of the spine's
+register tree and at the foot of each branch are therefore built of two
+flavours of the tree's buffers, ``BUFx4_ASAP7_75t_R`` and
+``BUFx12_ASAP7_75t_SL`` (which slows least), in the numbers that bring the
+pin's arrival plus the view's insertion to the clock lead before the spine
+registers' mean at SS and at FF alike, within half a buffer
+(``flow/cluster/clock_balance.tcl``). The clock lead is 19 ps: it is set at
+FF, where hold binds, and kept at SS. The global-route stage balances
+again on the routed estimates. ``axi_clk`` gets its own tree near the AXI
+logic, delayed at its root to the core tree's latency at the spine
+registers at FF, because AXI and core registers exchange data every cycle.
+``sns_ref_clk`` gets a small tree near the sensor.
 
 The limits that the project's own checks hold are listed below.
 

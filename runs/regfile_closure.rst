@@ -186,3 +186,49 @@ within the specification's 21,630 um2, and the standard cells and taps fill
 
 .. image:: pictures/regfile_routed.png
    :width: 600
+
+5. Third attempt at 56%
+=======================
+
+A third outline was derived from the routed cells of the kept layout:
+4,935.5 um2 of standard cells besides taps, 17.17% above the synthesized
+and scan-swapped 4,212.2 um2 (``growth_allowance`` 0.1717), with the north
+macro row on the nearest macro step rather than the next one up. Its
+change came from the global routes of the kept layout, counted gcell by
+gcell from its route guides on M2 to M6 (mean routes per 0.57 um gcell):
+
+==========  =====================  =====================
+Layer       west channel, south    east channel, south
+==========  =====================  =====================
+M2          5.4                    3.3
+M3          13.5                   11.2
+M4          8.3                    6.0
+M5          9.7                    7.7
+M6          6.2                    4.8
+==========  =====================  =====================
+
+The north halves of both channels carried the same (M3 9.6 and 9.8). The
+south half of the west channel carries the outer edge's lanes 0 to 7,
+which cross ``u_bank0.u_ram_low`` on M6 and turn up the channel to the
+band. The west channel was therefore widened from 8 to 9 um, the east one
+kept at 8 um, and the outline became 158.004 x 135.540 um (21,416 um2),
+56.0% for the kept layout's cells. It carried the partition's new power
+grid (section 6).
+
+==============================================  =================  ========  ================
+Layout (padding kept, hold margin 6 ps)         Outline (um)       Overflow  Detailed route
+==============================================  =================  ========  ================
+west channel 9 um, M6 pairs every 18.7 um       158.004 x 135.540  17        --
+west channel 9 um, grid of section 6            158.004 x 135.540  55        --
+==============================================  =================  ========  ================
+
+Both global routes after the clock tree ended with overflow, so neither was
+routed in detail. With the grid of section 6 the overflow lay on M3 (46
+edges), M4 (5) and M5 (4), along the band's north edge under
+``u_bank0.u_ram_high`` (y 87.8 to 88.9 um, x 10 to 41 um) and at the west
+channel's mouths; the router counted 3,984 nets across the edge of the
+region west of x = 57.6 um against 4,332 tracks. The band is 2.16 um
+shorter on this outline, one macro step, and the routes that turn into it
+from the outer strip and the west channel no longer fit. After three
+attempts the 21,616 um2 outline stays, and the utilization row stays in
+the pending list.

@@ -68,7 +68,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The bank macros carry their supplies as M4 bars across the whole width,
 # and their own M5 straps drop onto those bars. The macros draw 4 mW each,
 # so their straps stand at twice the core pitch and leave M5 over the
-# macros to the wires that cross the rows into the band.
+# macros to the wires that cross the rows into the band. At the core pitch
+# the macros' drop would fall, but the detailed route kept 30 faults in the
+# west pin channel and the route ECO stage did not clear them.
 define_pdn_grid -name banks -macro -cells $macro_master -halo {0 0 0 0}
 add_pdn_stripe -grid banks -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
                -pitch $strap_m5_macro_pitch -offset [expr {$strap_m5_pitch / 2}]

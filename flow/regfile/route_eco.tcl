@@ -31,7 +31,40 @@ proc faulty_nets {report} {
     return $nets
 }
 
+# --------------------------------------------------------------------------
+# Slew
+# --------------------------------------------------------------------------
+# On extracted wires a long net can still exceed the slew limit that the
+# global routes met with 20% in hand (a BUFx3 into a bank's write data pin
+# 76 um away read 0.340 ns against 0.32 at sign-off). Design repair runs
+# once more on the extracted wires, with a small margin, and its changes
+# are routed in increments. The router's report of that route then starts
+# the rounds below.
 set report $reports_dir/route_drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
+set over [regexp -all -line {\(VIOLATED\)$} $slews]
+puts "route ECO: $over pins over the slew limit on extracted wires"
+if {$over > 0} {
+    puts $slews
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin_pct
+    detailed_placement
+    global_route -end_incremental
+    set report $reports_dir/route_eco_slew.rpt
+    detailed_route -output_drc $report \
+                   -bottom_routing_layer $bottom_routing_layer \
+                   -top_routing_layer $top_routing_layer \
+                   -droute_time_limit $route_time_limit_s \
+                   -verbose 1
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
+    puts "route ECO: [regexp -all -line {\(VIOLATED\)$} $slews] pins over the slew limit after repair"
+}
+
+# --------------------------------------------------------------------------
+# Router faults
+# --------------------------------------------------------------------------
 set route_eco_rounds 4
 for {set round 1} {$round <= $route_eco_rounds} {incr round} {
     set nets [faulty_nets $report]

@@ -160,4 +160,7 @@ set bottom_routing_layer M2
 set route_iterations     100
 set top_routing_layer    M6
 set route_time_limit_s   3600
+# Design repair on the extracted wires after the detailed route keeps this
+# share of each slew limit in hand.
+set eco_slew_margin_pct  5
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
