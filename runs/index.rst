@@ -27,4 +27,7 @@ Run                         Stage       WNS     TNS     Hold    Overflow    DRC 
 ``regfile_closure``         route       +65.2   0       +7.5    0 edges     0      21,616 um2 core, 54.8%
 ``closure`` (partition)     sign-off    +80.8   0       +6.6    0 edges     0      21,616 um2 core, 54.8%
 ``closure`` (top)           sign-off    +54.6   0       +11.3   0 edges     0      100,072 um2 die
+``regfile_closure`` (third) groute      --      --      --      55 edges    --     21,416 um2 core, 56.0%
+``release`` (partition)     sign-off    +100.4  0       +5.1    0 edges     0      21,616 um2 core, 55.6%
+``release`` (top)           sign-off    +105.7  0       +9.5    0 edges     0      100,072 um2 die
 ==========================  ==========  ======  ======  ======  ==========  =====  =========================

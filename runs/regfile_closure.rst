@@ -232,3 +232,40 @@ shorter on this outline, one macro step, and the routes that turn into it
 from the outer strip and the west channel no longer fit. After three
 attempts the 21,616 um2 outline stays, and the utilization row stays in
 the pending list.
+
+6. Power grid on the 137.7 um outline
+=====================================
+
+With the M6 pattern kept from the taller outline (pairs every 21.6 um from
+10.8 um), the highest pair stood at 118.8 um, and the static drop was
+13.1 mV (1.87%) on VDD and 13.4 mV (1.92%) on VSS, at cell ``_25486_`` at
+(0.19, 136.35) um, the north-west corner of the outer strip, fed over the
+M5 straps from below. The straps are now derived from the outline
+(``strap_plan`` and ``m6_pair_middles`` in ``flow/regfile/settings.tcl``).
+Each M6 pattern below was routed in full, on four threads; the drop is from
+``make signoff-regfile``.
+
+=====================================================================  ============  =============================
+M6 pattern                                                             Router        Drop (VDD / VSS)
+=====================================================================  ============  =============================
+every 21.6 um from 10.8 um (before)                                    0 faults      1.87% / 1.92%, outer strip
+7 pairs every 21.6 um, centred (pairs on both band edges)              1,408 faults  --
+8 pairs every 19 um, 2.4 um from each edge                             1,284 faults  --
+every 21.6 um from 10.8 um, and a pair 2.4 um inside each edge (kept)  46, then 0    1.09% / 1.14%, bank macros
+=====================================================================  ============  =============================
+
+The first two new patterns put M6 pairs on or 6 um inside the macro rows'
+band edges, and their detailed routes stalled with the faults in the west
+pin channel's mouths (x 40 to 60 um, y 40 to 60 and 80 to 100 um), where
+the macros' escapes turn onto M6. The grid now refuses a pair within 4 um
+of a band edge. The kept pattern leaves the routed pairs in place and adds
+one near each edge, and its route closed after the route ECO stage. Its
+worst nodes are the eight bank macros
+(7.4 to 7.7 mV on VDD, 7.5 to 7.9 mV on VSS): each macro's 4 mW comes in
+through nine crossings of its own M5 straps, at twice the core pitch, with
+the M6 pairs. The outer strip's corner no longer binds. With the macros'
+M5 straps at the core pitch the detailed route kept 30 faults and the route
+ECO stage did not clear them (38 after two rounds), so that pitch was not
+kept, and the partition's drop stays 0.09 and 0.14 points over its 1%
+share, in the pending list. The release run's figures are in
+``runs/release.rst``.
