@@ -183,8 +183,9 @@ F1 to F12 are listed below with the run or check that answers each.
      - high
      - Confirmed: every outline tried before the south row was mirrored
        overflowed after the clock tree, and the mirrored outline routes
-       with no fault. The partition is 54.8% utilized, 1.2 points under
-       56%, and that miss stands in the pending list.
+       with no fault. The partition of release 1.0 is 55.6% utilized,
+       0.4 points under 56%, and that miss stands in the pending list; a
+       third outline at 56% overflowed its global route.
      - ``runs/regfile_closure.rst``, ``make check-area-regfile``
    * - F2
      - Each pin channel takes two full pin fields, one pin on every M4

@@ -253,43 +253,48 @@ outer outputs (minimum delays of -20 ps and -30 ps in its own constraints),
 because the top sees derates on its own tree and on the partition's
 clock-to-output that the partition alone does not. The top's clock tree
 delays each copy's clock pin until the pin's arrival plus the view's
-insertion lies 19 ps ahead of the spine registers' mean at FF, within 8 ps
-(block specification, section 11). The project's clock-level check measures
-the same offset on its own extraction with the latest insertion that the
-view gives, and the results are listed below (``make
-check-layout-cluster``).
+insertion lies a clock lead of 19 ps ahead of the spine registers' mean at
+SS and at FF, within half a delay buffer (block specification, section
+11). The project's clock-level check measures the same offset on its own
+extraction with the latest insertion that the view gives, and the results
+of release 1.0 are listed below (``make check-layout-cluster``,
+``runs/release.rst``).
 
 ==============  ============  ===========  =============  =============
 Copy            Position      Orientation  Offset SS, ps  Offset FF, ps
 ==============  ============  ===========  =============  =============
-``u_regfile0``  south-west    R0           -8.6           -2.4
-``u_regfile1``  north-west    R0           -75.2          -10.2
-``u_regfile2``  south-east    MY           +14.4          +9.9
-``u_regfile3``  north-east    MY           +3.2           +22.2
+``u_regfile0``  south-west    R0           +35.5          +18.5
+``u_regfile1``  north-west    R0           +11.2          +3.3
+``u_regfile2``  south-east    MY           +28.2          +13.9
+``u_regfile3``  north-east    MY           +26.5          +13.4
 ==============  ============  ===========  =============  =============
 
 A positive offset puts the partition's registers after the spine
-registers' mean, and the limit is 50 ps either way. Flat timing of both
-levels, with each copy read from its own extraction, gives the worst slack
-at each copy's outer edge as listed below (``make timing-flat``).
+registers' mean, and the limit is 50 ps either way. The routed copies come
+after the spine's mean, not the 19 ps ahead that the clock-tree stage set:
+the global routes' estimate puts the spine's tree 30 to 40 ps later than
+its extraction, and the branches take two or three more delay cells there
+to follow it. Flat timing of both levels, with each copy read from its own
+extraction, gives the worst slack at each copy's outer edge as listed below
+(``make timing-flat``).
 
 ==============  ======  ============  ============  ============  ============
 Copy            Corner  Input setup   Input hold    Output setup  Output hold
 ==============  ======  ============  ============  ============  ============
-``u_regfile0``  SS      179.1         30.6          164.8         142.9
-``u_regfile1``  SS      116.6         101.3         235.4         80.4
-``u_regfile2``  SS      200.7         6.4           140.5         164.5
-``u_regfile3``  SS      190.9         18.8          153.0         154.7
+``u_regfile0``  SS      147.0         6.0           166.8         154.6
+``u_regfile1``  SS      124.0         31.7          192.5         131.6
+``u_regfile2``  SS      140.0         13.8          174.6         147.5
+``u_regfile3``  SS      138.5         15.6          176.4         146.1
+``u_regfile0``  FF      --            1.3           --            70.3
+``u_regfile1``  FF      --            17.2          --            55.8
+``u_regfile2``  FF      --            6.2           --            66.0
+``u_regfile3``  FF      --            6.6           --            65.4
 ==============  ======  ============  ============  ============  ============
 
-Slack is in ps, from the partition's share at each pin. At FF the worst
-input hold is -0.2 ps, at ``sm3_wb_data[493]`` of ``u_regfile3``, and every
-other row is met. The offset of ``u_regfile1`` at SS, over the check's
-50 ps limit, comes from its clock branch, which is mostly wire and does not
-slow down at SS as the spine's cells do, because the branches are balanced
-at FF, where hold binds. The top's whole sign-off, which times each
-partition by its Liberty view, meets hold at every ``smN_`` port (``make
-signoff-cluster``).
+Slack is in ps, from the partition's share at each pin, and every row is
+met. The worst is input hold at ``sm0_wb_data[34]`` of ``u_regfile0`` at
+FF, 1.3 ps. The top's whole sign-off, which times each partition by its
+Liberty view, meets hold at every ``smN_`` port (``make signoff-cluster``).
 
 5. Power
 ========
@@ -298,7 +303,9 @@ signoff-cluster``).
 -------------------
 
 The block has one VDD and one VSS net. The partition's grid runs on M1 to
-M6, and its supply pins are its M6 straps. The top's grid runs rails on M1
+M6, and its supply pins are its M6 straps: pairs every 21.6 um from 10.8 um
+above its south edge and a pair 2.4 um inside each of its south and north
+edges (block specification, section 9.1). The top's grid runs rails on M1
 and M2, straps on M5 and M6 in the spine, M7 straps over the whole die that
 drop onto every partition's M6 straps, and M8 and M9 as the block's supply
 layers. M8 and M9 carry power only, so the block leaves no signal layer above
@@ -342,7 +349,7 @@ routed die the model gives 42 VDD and 35 VSS pads, with 1,134 VDD and 945
 VSS feed points (``make bumps-cluster``, read by ``make signoff-cluster``).
 The feed points are written from the top's power grid and must be written
 again whenever the die or the M9 straps move. The partition's own sign-off
-feeds it at its 18 M6 pin shapes of each net.
+feeds it at its 24 M6 pin shapes of each net (eight strap pairs).
 
 5.3 Static drop and power
 -------------------------
@@ -355,16 +362,18 @@ below.
 =====================  ==================  ==================  =============================
 Where                  VDD                 VSS                 Run
 =====================  ==================  ==================  =============================
-partition, limit 1%    1.87% (13.1 mV),    1.92% (13.4 mV),    ``make signoff-regfile``
+partition, limit 1%    1.09% (7.66 mV),    1.14% (7.95 mV),    ``make signoff-regfile``
                        pending             pending
-top, limit 2%          1.87% (13.1 mV)     1.63% (11.4 mV)     ``make signoff-cluster``
-sensor pins, limit 1%  0.61% (4.28 mV)     0.48% (3.34 mV)     ``make check-layout-cluster``
+top, limit 2%          1.67% (11.7 mV)     1.62% (11.3 mV)     ``make signoff-cluster``
+sensor pins, limit 1%  0.66% (4.61 mV)     0.49% (3.42 mV)     ``make check-layout-cluster``
 =====================  ==================  ==================  =============================
 
-The worst partition point is a cell at the north-west corner of the outer
-strip, which the partition's highest M6 strap pair (at 118.8 um) no longer
-reaches on the 137.7 um outline. The top's worst VDD point is ``u_regfile1``
-and its worst VSS point a vertex attribute-buffer macro. The sign-off analysis puts a hardened partition's whole
+The figures are those of release 1.0 (``runs/release.rst``). The worst
+partition points are its eight bank macros, each fed through nine
+crossings of its own M5 straps with the M6 pairs; the outer strip's
+north-west corner, the worst point before the M6 straps were derived from
+the outline, no longer binds. The top's worst VDD point is a pixel
+attribute-buffer macro and its worst VSS point a vertex one. The sign-off analysis puts a hardened partition's whole
 current into one node of its pins and a macro's into one node of its M4
 bars, so the straps and vias nearest those nodes decide the figure.
 

@@ -40,12 +40,33 @@ Register file per partition            8 warps x 32 registers x 16 lanes
                                        x 32 bits (128 kbit)
 Macros                                 8 ``fakeregfile_128x64`` (top),
                                        8 ``fakeram7_64x256`` per partition
-Planned cells                          26,000 per partition, 11,000 top
+Cells as placed                        32,716 per partition, 14,084 top
+                                       (144,948 in all), taps aside
 Sustained launch rate                  one vertex and one pixel warp every
                                        16 cycles
 Allocation to first register write     at most 6 cycles (4 by design)
 Droop alert to allocation halt         at most 4 core cycles
 =====================================  ====================================
+
+The plan of 26,000 cells per partition and 11,000 at the top was an
+estimate, and with ``COLLECTOR_ENTRIES`` at 1, the lowest value the design
+accepts, the release layouts place 32,716 and 14,084, against 23,942 and
+9,145 at synthesis. Nothing was padded or cut to meet the estimate. The
+table below gives the placed cells by origin after routing, taps aside
+(``make cells-regfile cells-cluster``, release run ``runs/release.rst``).
+
+=================================  ===================  ===================
+Origin                             Partition (one)      Top
+=================================  ===================  ===================
+logic from synthesis               17,761               6,988
+registers and clock gates          5,880                2,225
+clock tree                         424                  117
+port buffers                       1,875                262
+hold repair                        3,288                1,351
+setup and design repair            3,488                3,141
+total                              32,716               14,084
+taps (not counted)                 2,908                4,645
+=================================  ===================  ===================
 
 2. Clocking
 ===========
@@ -205,8 +226,10 @@ repair, and with the taps they are to fill the specification's 56% of the
 core less the macros. The north row then steps up onto its placement step,
 which gives a core of 156.978 x 137.700 um (21,616 um2), within the
 21,630 um2 that 56% of the frozen RTL's first routed cells gives. The routed
-partition fills 54.8% (``runs/regfile_closure.rst``), and the miss of
-1.2 points stands in the pending list. Utilization counts standard cells and
+partition of release 1.0 fills 55.6% (``runs/release.rst``), and the miss
+of 0.4 points stands in the pending list; a third outline at 56%, derived
+from the routed cells, did not route (``runs/regfile_closure.rst``,
+section 5). Utilization counts standard cells and
 taps over the core less the macros' footprints.
 
 The macros' signal pins lie on one edge (M4), one on every track, and fill
@@ -233,7 +256,16 @@ sit in the middle 30 um of the east edge. Each pin channel allows cells up to
 15% of its area, because fuller channels blocked the macros' escape wires in
 the global-route trial (``runs/regfile_groute_trial.rst``). Over the macros,
 which draw 4 mW each, the M5 straps stand at twice the core pitch (10.8 um),
-which leaves M5 to the wires that cross the rows into the band.
+which leaves M5 to the wires that cross the rows into the band; at the core
+pitch the detailed route did not close.
+
+The partition's straps are derived from its outline. The M5 straps keep the
+5.4 um pitch and are centred on the core. The M6 straps keep the 21.6 um
+pitch from 10.8 um above the south edge and add a pair 2.4 um inside each of
+the south and north edges, so that every edge of the core has a pair of each
+rail near it, and no pair stands within 4 um of a macro row's band edge,
+where the macros' escapes turn onto M6 (``runs/regfile_closure.rst``,
+section 6). The pins keep off every M6 pair.
 
 9.2 Top level
 -------------
@@ -313,8 +345,8 @@ tree and on the partition's clock-to-output, which the partition alone does
 not see, so the top's hold window is about 15 ps narrower than the
 partition's. The partition therefore keeps 30 ps of extra hold at its outer
 outputs and 20 ps at its outer inputs (output and input minimum delays of
--30 ps and -20 ps), and the top clocks the partitions 19 ps ahead of its own
-registers' mean, as section 11 gives.
+-30 ps and -20 ps), and the top's tree aims each partition a clock lead of
+19 ps ahead of its own registers' mean, as section 11 gives.
 
 The test ports (``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``)
 sit on the inner edge. In shift the period is 10 ns, and their budgets are
@@ -384,7 +416,13 @@ pin's arrival plus the view's insertion to the clock lead before the spine
 registers' mean at SS and at FF alike, within half a buffer
 (``flow/cluster/clock_balance.tcl``). The clock lead is 19 ps: it is set at
 FF, where hold binds, and kept at SS. The global-route stage balances
-again on the routed estimates. ``axi_clk`` gets its own tree near the AXI
+again on the routed estimates. On release 1.0 the clock-tree stage put
+every copy within 11 ps (SS) and 5 ps (FF) of that target; the global
+routes' estimate then put the spine's registers 30 to 40 ps later than
+their extraction does, and the branches took two or three delay cells more
+to follow it, so that the routed copies lie 11 to 36 ps after the spine's
+mean at SS and 3 to 19 ps after it at FF, within the 50 ps limit but
+without the clock lead (``runs/release.rst``). ``axi_clk`` gets its own tree near the AXI
 logic, delayed at its root to the core tree's latency at the spine
 registers at FF, because AXI and core registers exchange data every cycle.
 ``sns_ref_clk`` gets a small tree near the sensor.
@@ -400,8 +438,9 @@ the spine registers' mean, at SS and FF
 spine registers, at SS and FF
 =====================================================  ========
 
-The partition's grid runs on M1 to M6 with its power pins on M6. The top's
-grid runs M7, M8 and M9 straps and drops onto every partition's M6 straps.
+The partition's grid runs on M1 to M6 with its power pins on M6, eight
+pairs derived from its outline (section 9.1). The top's grid runs M7, M8
+and M9 straps and drops onto every partition's M6 straps.
 The M7 straps over a partition are placed from the partition's own outline,
 so every copy, mirrored or not, meets them alike. The VSS straps there are
 the mirror image of the VDD straps, and each pin has a via of each rail
