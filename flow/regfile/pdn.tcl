@@ -67,15 +67,30 @@ add_pdn_connect -grid core -layers {M5 M6}
 # --------------------------------------------------------------------------
 # The bank macros carry their supplies as M4 bars across the whole width,
 # and their own M5 straps drop onto those bars. The macros draw 4 mW each,
-# so their straps stand at twice the core pitch and leave M5 over the
-# macros to the wires that cross the rows into the band. At the core pitch
-# the macros' drop would fall, but the detailed route kept 30 faults in the
-# west pin channel and the route ECO stage did not clear them.
-define_pdn_grid -name banks -macro -cells $macro_master -halo {0 0 0 0}
-add_pdn_stripe -grid banks -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
-               -pitch $strap_m5_macro_pitch -offset [expr {$strap_m5_pitch / 2}]
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
+# so their straps are 0.312 um wide, at twice the core pitch, which leaves
+# M5 over the macros to the wires that cross the rows into the band. At
+# the core pitch the detailed route kept 30 faults in the west pin channel.
+# The macros' pins lie along the edge that faces the pin channel, so each
+# orientation has a grid of its own, and the pair nearest the pins stands
+# as far from them on every macro. With one grid for all, the pair of the
+# unmirrored macros stood 2.7 um inside their pin edge, and the detailed
+# route left 1,131 faults at the pin channels' mouths.
+set macro_width_um [expr {double([[[ord::get_db] findMaster $macro_master] getWidth]) / $core_dbu}]
+set macro_pair_um  [expr {$strap_m5_macro_width + $strap_m5_spacing}]
+set macro_offset   [expr {$strap_m5_pitch / 2}]
+set macro_count    [expr {int(floor(($macro_width_um - $macro_offset - $macro_pair_um) / $strap_m5_macro_pitch)) + 1}]
+set mirror_shift   [expr {$macro_width_um - 2 * $macro_offset - ($macro_count - 1) * $strap_m5_macro_pitch - $macro_pair_um}]
+set mirror_shift   [expr {floor($mirror_shift / $m5_track_pitch) * $m5_track_pitch}]
+foreach {grid orients offset} [list banks_pins_east {MY R180} $macro_offset \
+                                    banks_pins_west {R0 MX} [expr {$macro_offset + $mirror_shift}]] {
+    define_pdn_grid -name $grid -macro -cells $macro_master -orient $orients -halo {0 0 0 0}
+    add_pdn_stripe -grid $grid -layer M5 -width $strap_m5_macro_width -spacing $strap_m5_spacing \
+                   -pitch $strap_m5_macro_pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
+puts [format "macro M5 straps: %d pairs, from %.3f um (pins east) and %.3f um (pins west)" \
+          $macro_count $macro_offset [expr {$macro_offset + $mirror_shift}]]
 
 pdngen
 

@@ -68,6 +68,11 @@ set strap_m5_width       0.120
 set strap_m5_spacing     0.072
 set strap_m5_pitch       5.400
 set strap_m5_macro_pitch 10.800
+# The bank macros' own M5 straps are wider than the core's: each macro
+# draws 4 mW through them, and at 0.12 um the partition's static drop
+# stood at 1.09% (VDD) and 1.14% (VSS) against its 1% share.
+set strap_m5_macro_width 0.312
+set m5_track_pitch       0.048
 # M6 straps every 21.6 um leave M6 to the wires that cross the macro rows.
 # At 10.8 um the global-route trial overflowed on M6.
 set strap_m6_width       0.288
