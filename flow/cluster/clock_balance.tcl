@@ -1,5 +1,5 @@
 # ==========================================================================
-# clock_balance.tcl  Partition clock branches balanced at every corner
+# clock_balance.tcl  Clock roots and partition branches balanced by corner
 # ==========================================================================
 # Sourced by the clock-tree and global-route stages. The partition's own
 # tree slows by 1.79 times from the fast to the slow corner and the
@@ -7,7 +7,8 @@
 # buffer keeps a branch balanced at both: each delay is built of two
 # flavours of the tree's buffers, the standard-threshold one, which slows
 # most, and a super-low-threshold one, which slows least, in the numbers
-# that bring the target nearest at both corners. The tolerance is half a
+# that bring the target nearest at both corners. The register tree's root
+# and axi_clk's are delayed the same way. The tolerance is half a
 # fast-corner buffer, scaled by the spine's latency at the slow corner.
 #
 # The caller sets partition_pins (clock pins of the copies),
@@ -155,4 +156,75 @@ proc balance_branch {iterm foot prefix} {
                              [expr {[dict get $means $corner] - $partition_clock_lead}]]
     }
     puts "[[$iterm getInst] getName]: [lindex $added 0] + [lindex $added 1] delay cells, [join $text {, }]"
+}
+
+# Delays the register tree at its root (the loads that `where` names) until
+# the latest partition, with the clock lead, meets the spine registers'
+# mean at every corner, in up to four rounds of the mix, each with the
+# steps that the last one measured.
+set root_steps {0 {slow 32.4 fast 16.7} 1 {slow 27.0 fast 17.0}}
+
+proc balance_root {where x y prefix} {
+    global balance_corners partition_clock_lead root_steps
+    set cells {0 0}
+    for {set round 0} {$round < 4} {incr round} {
+        set means [spine_mean]
+        set latest [latest_partitions]
+        set shortfall {}
+        foreach corner $balance_corners {
+            dict set shortfall $corner [expr {[dict get $latest $corner] + $partition_clock_lead - [dict get $means $corner]}]
+        }
+        lassign [delay_mix $shortfall $root_steps [tolerances $means]] first second
+        if {$first + $second == 0} break
+        foreach kind {0 1} count [list $first $second] {
+            if {$count == 0} continue
+            dict set root_steps $kind [insert_delays $kind $count $where $x $y $prefix spine_mean]
+            lset cells $kind [expr {[lindex $cells $kind] + $count}]
+        }
+    }
+    set means [spine_mean]
+    set latest [latest_partitions]
+    foreach corner $balance_corners {
+        puts [format "core_clk root delay (%s): %d + %d cells, spine %.1f ps, latest partition %.1f ps" $corner \
+                     {*}$cells [dict get $means $corner] [dict get $latest $corner]]
+    }
+}
+
+proc axi_mean {} {
+    global balance_corners
+    set means {}
+    foreach corner $balance_corners { dict set means $corner [mean_clock_arrival axi_clk $corner] }
+    return $means
+}
+
+# Delays axi_clk at its port until its registers' mean meets the core
+# tree's at every corner, by the same two flavours, in up to four rounds,
+# each with the steps that the last one measured.
+set axi_steps {0 {slow 32.4 fast 16.7} 1 {slow 27.0 fast 17.0}}
+
+proc balance_axi {x y prefix} {
+    global balance_corners axi_steps
+    set where {-net [[[ord::get_db_block] findBTerm axi_clk] getNet] getName]}
+    set cells {0 0}
+    for {set round 0} {$round < 4} {incr round} {
+        set core_means [spine_mean]
+        set axi_means  [axi_mean]
+        set shortfall {}
+        foreach corner $balance_corners {
+            dict set shortfall $corner [expr {[dict get $core_means $corner] - [dict get $axi_means $corner]}]
+        }
+        lassign [delay_mix $shortfall $axi_steps [tolerances $core_means]] first second
+        if {$first + $second == 0} break
+        foreach kind {0 1} count [list $first $second] {
+            if {$count == 0} continue
+            dict set axi_steps $kind [insert_delays $kind $count $where $x $y $prefix axi_mean]
+            lset cells $kind [expr {[lindex $cells $kind] + $count}]
+        }
+    }
+    set core_means [spine_mean]
+    set axi_means  [axi_mean]
+    foreach corner $balance_corners {
+        puts [format "axi_clk root delay (%s): %d + %d cells, core %.1f ps, axi %.1f ps" $corner \
+                     {*}$cells [dict get $core_means $corner] [dict get $axi_means $corner]]
+    }
 }

@@ -27,6 +27,8 @@ dict for {corner tag} $timing_corners {
 
 # Wire values, cells and constraints. Once the tree is built the SDC reads
 # the mean clock arrival, so it is read again after every change of tree.
+# The clock wire values serve the tree builder. The estimates of placed and
+# routed wires take each layer's values for clock nets too.
 proc prepare_timing {} {
     global platform_dir dont_use_cells
     source $platform_dir/setRC.tcl

@@ -246,38 +246,10 @@ source flow/cluster/clock_balance.tcl
 
 # The register tree is delayed at its root until the latest partition,
 # with the clock lead, meets the spine registers' mean at every corner.
-# One cell of each kind goes in first, to measure its step, then the mix
-# in up to three rounds, each with the steps that the last one measured.
 set tree_root [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 set tree_root [lindex [lsearch -all -inline -not -glob [lmap pin $tree_root { get_full_name $pin }] u_regfile*_clock_foot/*] 0]
 set root_where {-load_pins [get_pins $tree_root]}
-set root_steps {}
-set root_cells {1 1}
-foreach kind {0 1} {
-    dict set root_steps $kind [insert_delays $kind 1 $root_where $port_x [expr {4 * $dbu}] core_clk_delay spine_mean]
-}
-for {set round 0} {$round < 3} {incr round} {
-    set means [spine_mean]
-    set latest [latest_partitions]
-    set shortfall {}
-    foreach corner $balance_corners {
-        dict set shortfall $corner [expr {[dict get $latest $corner] + $partition_clock_lead - [dict get $means $corner]}]
-    }
-    lassign [delay_mix $shortfall $root_steps [tolerances $means]] first second
-    if {$first + $second == 0} break
-    foreach kind {0 1} count [list $first $second] {
-        if {$count == 0} continue
-        dict set root_steps $kind [insert_delays $kind $count $root_where $port_x [expr {4 * $dbu}] \
-                                       core_clk_delay spine_mean]
-        lset root_cells $kind [expr {[lindex $root_cells $kind] + $count}]
-    }
-}
-set means [spine_mean]
-set latest [latest_partitions]
-foreach corner $balance_corners {
-    puts [format "core_clk root delay (%s): %d + %d cells, spine %.1f ps, latest partition %.1f ps" $corner \
-                 {*}$root_cells [dict get $means $corner] [dict get $latest $corner]]
-}
+balance_root $root_where $port_x [expr {4 * $dbu}] core_clk_delay
 
 # Then each branch is delayed at its foot by the mix that brings it to
 # the target at both corners.
@@ -289,24 +261,9 @@ foreach iterm $partition_pins foot $feet {
 # axi_clk root delay
 # --------------------------------------------------------------------------
 # AXI and core registers exchange data every cycle, so axi_clk's registers
-# are clocked with the core tree's mean latency.
-for {set stage 0} {1} {incr stage} {
-    set core_latency [mean_clock_arrival core_clk $hold_corner]
-    set axi_latency  [mean_clock_arrival axi_clk $hold_corner]
-    set gap [expr {$core_latency - $axi_latency}]
-    puts [format "axi_clk root delay %2d: core %.1f ps, axi %.1f ps" $stage $core_latency $axi_latency]
-    if {$gap < $clock_delay_tolerance} break
-    if {$stage >= $clock_delay_limit} {
-        error [format "axi_clk still %.1f ps ahead of core_clk after %d buffers" $gap $stage]
-    }
-    set root [[$block findBTerm axi_clk] getNet]
-    set port_box [[$block findBTerm axi_clk] getBBox]
-    insert_buffer -net [$root getName] -buffer_cell $clock_delay_cell \
-                  -location [list [expr {double([$port_box xMin]) / $dbu}] [expr {2.0 + $stage * 1.0}]] \
-                  -buffer_name axi_clk_delay_$stage -net_name axi_clk_delay_$stage
-    detailed_placement
-    estimate_parasitics -placement
-}
+# are clocked with the core tree's mean latency at every balance corner.
+set axi_port_box [[$block findBTerm axi_clk] getBBox]
+balance_axi [$axi_port_box xMin] [expr {2 * $dbu}] axi_clk_delay
 detailed_placement
 global_connect
 

@@ -5,7 +5,7 @@
 source flow/cluster/settings.tcl
 source flow/cluster/corners.tcl
 set ::clock_tree_built 1
-open_stage 9_route
+open_stage 9_eco
 
 filler_placement $fill_cells
 global_connect

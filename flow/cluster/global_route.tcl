@@ -28,11 +28,16 @@ global_route -verbose \
              -congestion_report_file $reports_dir/route_congestion.rpt
 
 # --------------------------------------------------------------------------
-# Partition branches
+# Clock balance on the global routes
 # --------------------------------------------------------------------------
 # The global routes move the partitions' arrivals against the spine's by
-# tens of ps, because each branch ends in a wire into a heavy pin. The
-# branches get delay buffers at their feet again, routed in increments.
+# tens of ps, because each branch ends in a wire into a heavy pin, so the
+# register tree's root, the branches and axi_clk are balanced again here,
+# with the new cells routed in increments. With the platform's wire values
+# the estimate put the spine registers 30 ps (SS) and 22 ps (FF) later than
+# extraction of the routed top, and the clock lead was lost after routing.
+# The clock wires' values fitted to that extraction (clock_wire_rc.tcl)
+# hold for the balance alone.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -46,38 +51,48 @@ foreach corner $balance_corners {
         $::env(PARTITION_VIEWS)/hwd_regfile_[string tolower [dict get $timing_corners $corner]].lib \
         $partition_clock_pin]
 }
+source flow/cluster/clock_wire_rc.tcl
 set balance_parasitics {-global_routing}
 source flow/cluster/clock_balance.tcl
 estimate_parasitics -global_routing
 
-# The new cells are routed in increments, with the foot free meanwhile.
+# The hand-built clock cells are free while new cells go in, and kept
+# from repair again afterwards.
+set hand_built {^(u_regfile\d_clock_|core_clk_(groute_)?delay_|axi_clk_(groute_)?delay_)}
+proc hold_hand_built {state} {
+    global hand_built
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $hand_built [$inst getName]]} continue
+        $inst setDoNotTouch $state
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch $state }
+        }
+    }
+}
 proc balance_before_insert {} {
-    global balance_foot
-    $balance_foot setDoNotTouch 0
-    [[$balance_foot findITerm Y] getNet] setDoNotTouch 0
+    hold_hand_built 0
     global_route -start_incremental
 }
 proc balance_after_insert {} {
-    global balance_foot
     global_route -end_incremental
-    $balance_foot setDoNotTouch 1
-    [[$balance_foot findITerm Y] getNet] setDoNotTouch 1
+    hold_hand_built 1
 }
+
+set port_box [[$block findBTerm core_clk] getBBox]
+set tree_root [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+set tree_root [lindex [lsearch -all -inline -not -glob [lmap pin $tree_root { get_full_name $pin }] u_regfile*_clock_foot/*] 0]
+balance_root {-load_pins [get_pins $tree_root]} [$port_box xMin] [expr {4 * $dbu}] core_clk_groute_delay
 
 foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
-    set balance_foot [$block findInst ${name}_clock_foot]
-    if {$balance_foot eq "NULL"} { error "no clock branch for $name" }
-    balance_branch $iterm $balance_foot ${name}_clock_groute_delay
+    set foot [$block findInst ${name}_clock_foot]
+    if {$foot eq "NULL"} { error "no clock branch for $name" }
+    balance_branch $iterm $foot ${name}_clock_groute_delay
 }
 
-# Repair must leave the new delays as they are.
-foreach inst [$block getInsts] {
-    if {[string match u_regfile*_clock_groute_delay_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-}
+set axi_port_box [[$block findBTerm axi_clk] getBBox]
+balance_axi [$axi_port_box xMin] [expr {2 * $dbu}] axi_clk_groute_delay
+hold_hand_built 1
 
 # --------------------------------------------------------------------------
 # Repair

@@ -226,6 +226,7 @@ set inner_budget_clock_margin_ps 40
 set bottom_routing_layer M2
 set top_routing_layer    M7
 set route_time_limit_s   2400
+set route_eco_rounds     4
 set halo_route_layers    {M5 M6 M7}
 set halo_route_margin_um 2.0
 set halo_route_adjustment 0.35
