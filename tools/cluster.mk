@@ -85,12 +85,16 @@ $(CLUSTER)/stamps/cts.sha: $(CLUSTER)/results/6_detail.odb $(CLUSTER_SDC) $(CLUS
                            flow/cluster/clock_balance.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/global_route.sha: $(CLUSTER)/results/7_cts.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
-                                    flow/cluster/global_route.tcl flow/cluster/clock_balance.tcl FORCE
+                                    flow/cluster/global_route.tcl flow/cluster/clock_balance.tcl \
+                                    flow/cluster/clock_wire_rc.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/detail_route.sha: $(CLUSTER)/results/8_groute.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
                                     flow/cluster/detail_route.tcl FORCE
 	$(call write_stamp)
-$(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_route.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/final.tcl FORCE
+$(CLUSTER)/stamps/route_eco.sha: $(CLUSTER)/results/9_route.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
+                                 flow/cluster/route_eco.tcl tools/route_checks.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_eco.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/final.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/clocks_%.sha: $(CLUSTER)/results/%.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/clock_report.tcl FORCE
 	$(call write_stamp)
@@ -165,6 +169,11 @@ $(CLUSTER)/results/8_groute.odb: $(CLUSTER)/stamps/global_route.sha
 $(CLUSTER)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
 $(CLUSTER)/results/9_route.odb: $(CLUSTER)/stamps/detail_route.sha
 	$(call run_layout,flow/cluster/detail_route.tcl,$(CLUSTER)/logs/9_route.log)
+
+$(CLUSTER)/results/9_eco.odb: export ROUTE_CORES  := $(ROUTE_CORES)
+$(CLUSTER)/results/9_eco.odb: export ROUTE_CHECKS := tools/route_checks.tcl
+$(CLUSTER)/results/9_eco.odb: $(CLUSTER)/stamps/route_eco.sha
+	$(call run_layout,flow/cluster/route_eco.tcl,$(CLUSTER)/logs/9_eco.log)
 
 $(CLUSTER)/results/final.odb: $(CLUSTER)/stamps/final.sha
 	$(call run_layout,flow/cluster/final.tcl,$(CLUSTER)/logs/final.log)
