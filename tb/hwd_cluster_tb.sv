@@ -508,6 +508,16 @@ module hwd_cluster_tb;
   // AXI master
   // ==========================================================================
 
+  // The scan capture state of the test in test_core_reset, and its window
+  // as the AXI rules see it
+  bit      capture_window;
+  logic    axi_capture;
+
+  initial begin
+    capture_window = 1'b0;
+    axi_capture    = 1'b0;
+  end
+
   bit      axi_owner;
   longint  axi_aw_ps;
   longint  axi_ar_ps;
@@ -759,7 +769,10 @@ module hwd_cluster_tb;
 
         if (previous_bvalid === 1'b1 && !previous_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== previous_bresp))
           fail("bvalid or bresp changed before bready");
-        if (previous_rvalid === 1'b1 && !previous_rready && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== previous_rdata))
+        // In the scan capture state the read data register loads in every
+        // cycle, so only rvalid is held to the rule there.
+        if (previous_rvalid === 1'b1 && !previous_rready &&
+            (s_axi_rvalid !== 1'b1 || (s_axi_rdata !== previous_rdata && !axi_capture)))
           fail("rvalid or rdata changed before rready");
         if (s_axi_bvalid === 1'b1 && axi_state != 1)
           fail("bvalid with no write taken");
@@ -831,6 +844,7 @@ module hwd_cluster_tb;
       partition_normal = env.core_normal(core_edge);
       axi_quiet        = env.axi_reset.quiet(axi_edge);
       axi_judged       = !env.axi_reset.unjudged(axi_edge) && !axi_quiet;
+      axi_capture      = capture_window;
     end
   end
 
@@ -850,7 +864,7 @@ module hwd_cluster_tb;
     else fail("awready and wready differ");
   assert property (@(posedge axi_clk) axi_judged && s_axi_bvalid && !s_axi_bready |=> !axi_judged || (s_axi_bvalid && $stable(s_axi_bresp)))
     else fail("write response dropped before bready");
-  assert property (@(posedge axi_clk) axi_judged && s_axi_rvalid && !s_axi_rready |=> !axi_judged || (s_axi_rvalid && $stable(s_axi_rdata)))
+  assert property (@(posedge axi_clk) axi_judged && s_axi_rvalid && !s_axi_rready |=> !axi_judged || (s_axi_rvalid && ($stable(s_axi_rdata) || axi_capture)))
     else fail("read data dropped before rready");
 
   // ==========================================================================
@@ -1591,6 +1605,55 @@ module hwd_cluster_tb;
     for (int target = 0; target < PARTITIONS; target++)
       queue_behind_launches(target);
     queue_four_deep();
+    credit_limit();
+  endtask
+
+  // One warp alone in the cluster sends twenty operations with a
+  // destination that nothing holds but the writeback credit, and the lanes
+  // return none of their results. With the queue empty the credit of
+  // section 5.3 lets exactly 13 issue; each writeback then taken frees room
+  // for one more, which the round robin must give to the only warp that
+  // can issue.
+  task automatic credit_limit();
+    Warp warp;
+    int  expected;
+
+    foreach (env.lane_budget[p])
+      env.lane_budget[p] = 0;
+    foreach (env.latency_min[p]) begin
+      env.latency_min[p] = 2;
+      env.latency_max[p] = 2;
+      env.issue_gap[p]   = 0;
+    end
+    warp = env.new_warp(VERTEX, 16, PROFILE_EXIT_ONLY, 1);
+    env.credit_warp = warp;
+    env.plan(warp);
+    wait_started(warp, 200, "credit limit");
+    expected = WRITEBACK_CREDIT;
+    for (int returned = 0; returned <= 3; returned++) begin
+      int unsigned last_count;
+      int          quiet;
+      if (returned > 0)
+        env.lane_budget[warp.partition] = 1;
+      quiet = 0;
+      last_count = warp.executed;
+      for (int waited = 0; waited < 200 && quiet < 40; waited++) begin
+        @(posedge core_clk);
+        quiet = (warp.executed == last_count) ? quiet + 1 : 0;
+        last_count = warp.executed;
+      end
+      $display("INFO credit limit: %0d operations with a destination on ex_ of sm%0d after %0d of their writebacks",
+               warp.executed, warp.partition, returned);
+      if (warp.executed != expected)
+        fail($sformatf("credit limit: %0d operations with a destination left on ex_ after %0d of their writebacks were taken, expected %0d (section 5.3)",
+                       warp.executed, returned, expected));
+      expected++;
+    end
+    foreach (env.lane_budget[p])
+      env.lane_budget[p] = -1;
+    wait_done(warp, 400, "credit limit");
+    env.credit_warp = null;
+    drain(1000, "credit limit");
   endtask
 
   // Two loaders in sm0 return writebacks into bank 3 one per cycle while
@@ -2561,6 +2624,169 @@ module hwd_cluster_tb;
     $display("INFO core reset: %0d writebacks offered while a partition was in reset", env.stale_writebacks);
     if (env.stale_writebacks == 0)
       fail("core reset: no writeback was offered during a partition reset, so section 2.2 went untested");
+    capture_state();
+  endtask
+
+  // ==========================================================================
+  // Scan capture state (test_mode 1, scan_en 0), then all resets
+  // ==========================================================================
+
+  // A read whose address moves to another register after its handshake,
+  // with rready held low for some cycles
+  task automatic axi_read_moved(input logic [11:0] address, input logic [11:0] moved, input int delay,
+                                output logic [31:0] value, output logic [1:0] response);
+    int waited;
+    wait (!axi_owner);
+    axi_owner = 1'b1;
+    value     = 'x;
+    response  = 'x;
+    axi_drive_point();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = address;
+    waited        = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_arready !== 1'b1 && waited < 100);
+    axi_ar_ps = env.now_ps();
+    @(negedge core_clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr  = moved;
+    repeat (delay)
+      axi_drive_point();
+    s_axi_rready = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge axi_clk);
+      waited++;
+    end while (s_axi_rvalid !== 1'b1 && waited < 100);
+    if (s_axi_rvalid !== 1'b1)
+      fail($sformatf("capture state: read of %03h not answered", address));
+    value           = s_axi_rdata;
+    response        = s_axi_rresp;
+    axi_response_ps = env.now_ps();
+    @(negedge core_clk);
+    s_axi_rready = 1'b0;
+    axi_owner    = 1'b0;
+  endtask
+
+  // Proposed for interface section 3.4: with test_mode at 1 and scan_en at
+  // 0 every clock gate is open, so every gated register loads on every edge
+  // of its clock; ungated registers and the macros act as in functional
+  // mode, and a macro that is not enabled keeps its read data. The AXI
+  // slave's access register then follows s_axi_araddr outside the cycle in
+  // which a write is taken, and its read data register follows the
+  // register that the access register names, so a read whose address moves
+  // after the handshake answers, from its second response cycle on, with
+  // the register of the new address. DROOP_COUNT advances at every axi_clk
+  // edge. An operation that a partition holds in its collector while a
+  // source waits for its bank keeps the value of the source already read,
+  // because its bank is not accessed meanwhile. The block's state is
+  // undefined after the capture state until all three resets have acted.
+  task automatic capture_state();
+    Warp         warp;
+    logic [31:0] value, first_count, expected;
+    logic [1:0]  response;
+    longint      first_ps;
+    longint      released_edge;
+    int          waited;
+
+    // A warp whose operation 0 has written its bank 0 register above r3,
+    // and whose six writebacks into bank 2 the lanes hold
+    foreach (env.lane_budget[p])
+      env.lane_budget[p] = 1;
+    foreach (env.latency_min[p]) begin
+      env.latency_min[p] = 2;
+      env.latency_max[p] = 2;
+      env.issue_gap[p]   = 0;
+    end
+    warp = env.new_warp(VERTEX, 16, PROFILE_EXIT_ONLY, 1);
+    warp.hold_at = 7;
+    env.capture_warp = warp;
+    env.plan(warp);
+    wait_started(warp, 200, "capture state setup");
+    waited = 0;
+    while ((warp.executed < 7 || warp.outstanding != 6) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (warp.executed != 7 || warp.outstanding != 6)
+      fail($sformatf("capture state setup: %0d operations executed, %0d writebacks outstanding, expected 7 and 6",
+                     warp.executed, warp.outstanding));
+    edges(10);
+
+    @(negedge core_clk);
+    capture_window = 1'b1;
+    test_mode      = 1'b1;
+    repeat (4)
+      @(posedge axi_clk);
+
+    // a read of ID that moves to CTRL after its handshake
+    axi_read_moved(ADDR_ID, ADDR_CTRL, 3, value, response);
+    expected = env.model.registers.value(ADDR_CTRL);
+    if (response !== OKAY || (value & 32'h3) !== (expected & 32'h3) || value[31:2] !== 30'd0)
+      fail($sformatf("capture state: read of ID moved to CTRL answered %08h (response %0d), expected CTRL %08h",
+                     value, response, expected & 32'h3));
+
+    // DROOP_COUNT at every AXI edge
+    axi_read(ADDR_DROOP_COUNT, first_count, response);
+    first_ps = axi_response_ps;
+    repeat (9)
+      @(posedge axi_clk);
+    // The read data register loads at the edge that takes the response
+    // too, so each read may show the count of either side of that edge.
+    axi_read(ADDR_DROOP_COUNT, value, response);
+    expected = first_count + 32'((axi_response_ps - first_ps) / (2 * period_ps));
+    $display("INFO capture state: DROOP_COUNT %0d, then %0d after %0d AXI cycles", first_count, value,
+             (axi_response_ps - first_ps) / (2 * period_ps));
+    if ($isunknown(value) || $isunknown(first_count) || value + 32'd1 < expected || value > expected + 32'd1)
+      fail($sformatf("capture state: DROOP_COUNT read %0d, then %0d, expected %0d give or take one (one a cycle with the gates open)",
+                     first_count, value, expected));
+
+    // The six writebacks into bank 2 and the reading operation together:
+    // its bank 2 source waits behind them while the bank 0 source is held.
+    @(negedge core_clk);
+    env.lane_budget[warp.partition] = -1;
+    warp.hold_at = 8;
+    released_edge = env.edge_now();
+    waited = 0;
+    while (warp.executed < 8 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    // Section 7: its bank 2 read waits for the writebacks, so it leaves
+    // on ex_ only after the last of them was taken.
+    if (warp.executed < 8)
+      fail("capture state: the reading operation did not leave on ex_");
+    else begin
+      $display("INFO capture state: sm%0d warp %0d released at edge %0d, reading operation on ex_ at edge %0d, last writeback into bank 2 taken at edge %0d",
+               warp.partition, warp.slot_warp, released_edge, warp.execution_edges[7], env.last_writeback_edge[warp.partition]);
+      if (warp.execution_edges[7] <= env.last_writeback_edge[warp.partition])
+        fail($sformatf("capture state: the reading operation left on ex_ at edge %0d, before the writeback into its bank taken at edge %0d",
+                       warp.execution_edges[7], env.last_writeback_edge[warp.partition]));
+    end
+    edges(4);
+
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    edges(4);
+    capture_window = 1'b0;
+    warp.release_hold();
+    env.capture_warp = null;
+    foreach (env.lane_budget[p])
+      env.lane_budget[p] = -1;
+    fork
+      core_reset_pulse(8);
+      axi_reset_pulse(8);
+      sensor_reset_pulse(5);
+    join
+    repeat (12)
+      @(posedge sns_ref_clk);
+    edges(20);
+    check_counters("after the capture state");
+    check_register(ADDR_DROOP_COUNT, "DROOP_COUNT after the capture state");
+    check_register(ADDR_CTRL, "CTRL after the capture state");
+    drain(1000, "capture state");
   endtask
 
   // ==========================================================================

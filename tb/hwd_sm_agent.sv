@@ -67,6 +67,7 @@ module hwd_sm_agent (
   taken_t      taken [WARPS][$];
   int          in_flight;
   longint      busy_edge;
+  bit          credit_failed;
 
   initial begin
     seq_op_valid     = 1'b0;
@@ -86,6 +87,7 @@ module hwd_sm_agent (
     generation       = 0;
     in_flight        = 0;
     busy_edge        = 0;
+    credit_failed    = 1'b0;
     foreach (active[w])
       active[w] = null;
   end
@@ -221,6 +223,26 @@ module hwd_sm_agent (
           if (warp != null && ex_exit === 1'b1)
             active[ex_warp] = null;
         end
+
+        // --------------------------------------------------------------------
+        // Writeback credit
+        // --------------------------------------------------------------------
+
+        // Every result held here belongs to an operation issued with a
+        // destination whose writeback has not yet been taken, so no more
+        // than the credit of section 5.3 may be held at once.
+        begin
+          int held;
+          held = 0;
+          foreach (results[i])
+            if (!results[i].stale)
+              held++;
+          if (held > WRITEBACK_CREDIT && !credit_failed) begin
+            fail($sformatf("sm%0d: %0d operations with a destination on ex_ whose writebacks are outstanding, section 5.3 allows %0d",
+                           partition, held, WRITEBACK_CREDIT));
+            credit_failed = 1'b1;
+          end
+        end
       end
     end
   end
@@ -289,12 +311,16 @@ module hwd_sm_agent (
         end
       end
 
-      if (presented == null) begin
+      // A directed test may let the lanes of a partition return only so
+      // many more results (lane_budget, -1 for no limit).
+      if (presented == null && env.lane_budget[partition] != 0) begin
         foreach (results[i])
           if (results[i].due <= edge_index) begin
             presented = results[i];
             break;
           end
+        if (presented != null && env.lane_budget[partition] > 0)
+          env.lane_budget[partition]--;
       end
       wb_valid = (presented != null);
       if (presented != null) begin

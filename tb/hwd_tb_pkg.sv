@@ -129,6 +129,11 @@ package hwd_tb_pkg;
     int unsigned  latency_min [PARTITIONS];
     int unsigned  latency_max [PARTITIONS];
     int unsigned  issue_gap [PARTITIONS];
+    int           lane_budget [PARTITIONS];
+
+    // warps whose programs a directed test builds at the start notice
+    Warp          credit_warp;
+    Warp          capture_warp;
 
     // launch timing
     Warp          launch_checks [$];
@@ -147,6 +152,7 @@ package hwd_tb_pkg;
     int           writeback_rows [PARTITIONS][4][$];
     int unsigned  writebacks_taken;
     int unsigned  writebacks_landed;
+    longint       last_writeback_edge [PARTITIONS];
 
     // latency of operations sent to an idle partition
     int unsigned  isolated_count [PARTITIONS];
@@ -184,7 +190,10 @@ package hwd_tb_pkg;
         latency_min[p] = 6;
         latency_max[p] = 6;
         issue_gap[p]   = 0;
+        lane_budget[p] = -1;
       end
+      credit_warp  = null;
+      capture_warp = null;
       alloc_to_write_worst = -1;
       launches_measured    = 0;
       calibrating_kind     = -1;
@@ -197,11 +206,14 @@ package hwd_tb_pkg;
       clear_isolated();
       writebacks_taken  = 0;
       writebacks_landed = 0;
+      foreach (last_writeback_edge[p])
+        last_writeback_edge[p] = -1;
     endfunction
 
     function void writeback_taken(int partition, int warp_index, int dst);
       writeback_rows[partition][(dst + warp_index) % 4].push_back(8 * warp_index + dst / 4);
       writebacks_taken++;
+      last_writeback_edge[partition] = edge_now();
     endfunction
 
     function void clear_writebacks();
@@ -478,10 +490,42 @@ package hwd_tb_pkg;
       warp.instructions.push_back(make_operation(6'(random.next()), 8, 5, 9, 1'b1, 1'b1));
     endfunction
 
+    // Twenty operations with a destination each, r4 to r23 in turn, read
+    // only r0 and r1, so that nothing holds them but the writeback credit.
+    function void credit_program(Warp warp);
+      for (int i = 0; i < 20; i++)
+        warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 4 + i, 1'b1, 1'b0));
+      warp.instructions.push_back(make_operation(6'(random.next()), 2, 3, 0, 1'b0, 1'b1));
+    endfunction
+
+    // Operation 0 adds r0 and r1 into the register above r3 in bank 0
+    // (row {w, 1}), so that its value differs from every attribute,
+    // operations 1 to 6 write six registers of bank 2, operation 7 reads
+    // the bank 0 register as its first source and the attribute register of
+    // bank 2 as its second, with no destination, and operation 8 exits.
+    function void capture_program(Warp warp, int warp_index);
+      int in_bank0, in_bank2;
+      in_bank0 = (4 - warp_index % 4) % 4;
+      in_bank2 = (6 - warp_index % 4) % 4;
+      warp.instructions.push_back(make_operation({4'(random.next()), 2'd0}, 0, 1, in_bank0 + 4, 1'b1, 1'b0));
+      for (int k = 1; k <= 6; k++)
+        warp.instructions.push_back(make_operation(6'(random.next()), 2, 3, in_bank2 + 4 * k, 1'b1, 1'b0));
+      warp.instructions.push_back(make_operation(6'(random.next()), in_bank0 + 4, in_bank2, 0, 1'b0, 1'b0));
+      warp.instructions.push_back(make_operation(6'(random.next()), 0, 1, 0, 1'b0, 1'b1));
+    endfunction
+
     function void make_program(Warp warp, int partition, int warp_index);
       profile_e profile;
       if (warp.instructions.size() > 0)
         return;
+      if (warp == credit_warp) begin
+        credit_program(warp);
+        return;
+      end
+      if (warp == capture_warp) begin
+        capture_program(warp, warp_index);
+        return;
+      end
       profile = warp.profile;
       if (profile == PROFILE_BY_PARTITION)
         profile = profile_e'(warp.partition_profile[partition]);
@@ -538,6 +582,19 @@ package hwd_tb_pkg;
       return 1'b0;
     return env.running;
   endfunction
+
+  // Writebacks of issued operations that may be outstanding at once
+  // (interface section 5.3). A writeback joins the queue only while a
+  // launch beat holds its bank or older ones wait there, and a bank is held
+  // by beats once in four cycles and twice in a row at a launch boundary
+  // (section 4.3), so n writebacks still to arrive can need (n + 6) / 4 of
+  // the four entries (warps 1, 3 and 0 of one partition launched back to
+  // back hold bank 0 five times in 14 cycles). An operation with a
+  // destination can therefore issue only with at most 12 writebacks
+  // outstanding ahead of it (4 x queued + outstanding <= 12 in general), so
+  // at most 13 are ever outstanding, and with the queue empty the 13th is
+  // not held, so the round robin must give it its turn.
+  localparam int WRITEBACK_CREDIT = 13;
 
   // hold_at value that the program builder turns into "hold the exit"
   localparam int unsigned HOLD_EXIT  = 32'hFFFF_FFFE;
