@@ -166,6 +166,19 @@ shift mode. ``scan_in[35:0]`` and ``scan_out[35:0]`` carry 36 chains: bits
 ``8N+7`` to ``8N`` are the chains of partition N and bits 35 to 32 are the
 top's own chains. In functional mode ``scan_out`` is undefined.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (scan capture) every clock gate
+is open, so every register behind a gate loads on every edge of its clock.
+Other registers and the macros behave as in functional mode, and a bank
+macro that is not enabled keeps its read data. The AXI slave's access
+register then follows ``s_axi_araddr`` except in the cycle that takes a
+write, so a read whose address changes after its handshake answers, from
+its second response cycle on, with the register of the new address.
+DROOP_COUNT advances at every ``axi_clk`` edge, and VTX_LAUNCHES and
+PIX_LAUNCHES at every ``core_clk`` edge. An operation held in a partition's
+collector while one source waits for its bank keeps the value of the source
+already read. After scan capture the block's state is undefined until all
+three resets have acted.
+
 4. Spine behaviour
 ==================
 
@@ -381,7 +394,11 @@ in the first cycle with no launch beat on that bank after all older
 writebacks to that bank. Writebacks held back by launch beats wait in a
 queue of four entries, and an operation with a destination is issued only
 while the queue can take the writebacks of all operations sent before it and
-its own. Issue also stops while an operand read has waited four cycles. An
+its own. Because launch beats take a bank once in four cycles, and twice in
+a row at a launch boundary, n outstanding writebacks may need (n + 6) / 4
+queue entries, rounded down, so at most 13 operations with a destination
+have their writebacks outstanding. While the queue is empty, the credit
+holds an operation only when 13 are. Issue also stops while an operand read has waited four cycles. An
 operand read therefore waits at most 28 cycles for its bank, counted from
 the cycle after its operation is issued (20 cycles with one collector entry
 and 31 with three).

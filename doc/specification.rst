@@ -255,9 +255,11 @@ spread along the outer edge on M4 and M6 in lane order. The inner-edge pins
 sit in the middle 30 um of the east edge. Each pin channel allows cells up to
 15% of its area, because fuller channels blocked the macros' escape wires in
 the global-route trial (``runs/regfile_groute_trial.rst``). Over the macros,
-which draw 4 mW each, the M5 straps stand at twice the core pitch (10.8 um),
-which leaves M5 to the wires that cross the rows into the band; at the core
-pitch the detailed route did not close.
+which draw 4 mW each, the M5 straps are 0.312 um wide and stand at twice
+the core pitch (10.8 um), which leaves M5 to the wires that cross the rows
+into the band; at the core pitch the detailed route did not close. On every
+macro the strap pair nearest the pins stands 8.4 um from the pin edge,
+where the pins' escapes turn onto M5 and M6 (``runs/regfile_macro_grid.rst``).
 
 The partition's straps are derived from its outline. The M5 straps keep the
 5.4 um pitch and are centred on the core. The M6 straps keep the 21.6 um
@@ -415,16 +417,19 @@ flavours of the tree's buffers, ``BUFx4_ASAP7_75t_R`` and
 pin's arrival plus the view's insertion to the clock lead before the spine
 registers' mean at SS and at FF alike, within half a buffer
 (``flow/cluster/clock_balance.tcl``). The clock lead is 19 ps: it is set at
-FF, where hold binds, and kept at SS. The global-route stage balances
-again on the routed estimates. On release 1.0 the clock-tree stage put
-every copy within 11 ps (SS) and 5 ps (FF) of that target; the global
-routes' estimate then put the spine's registers 30 to 40 ps later than
-their extraction does, and the branches took two or three delay cells more
-to follow it, so that the routed copies lie 11 to 36 ps after the spine's
-mean at SS and 3 to 19 ps after it at FF, within the 50 ps limit but
-without the clock lead (``runs/release.rst``). ``axi_clk`` gets its own tree near the AXI
-logic, delayed at its root to the core tree's latency at the spine
-registers at FF, because AXI and core registers exchange data every cycle.
+FF, where hold binds, and kept at SS. The global-route stage balances the
+root, the branches and ``axi_clk`` once more on the global routes, with the
+clock wires' resistance and capacitance fitted by layer to extraction of a
+routed top (``flow/cluster/clock_wire_rc.tcl``). With the platform's values
+that estimate put the spine's registers 30 ps (SS) and 22 ps (FF) later
+than extraction, and the routed copies of release 1.0 lay 11 to 36 ps after
+the spine's mean at SS and 3 to 19 ps after it at FF. With the fit the
+estimate is within a few ps of extraction, and the routed copies keep the
+clock lead (``runs/cluster_clock_lead.rst``). A copy can still land up to
+about 12 ps off the lead, since a delay cell is about 17 ps at FF.
+``axi_clk`` gets its own tree near the AXI logic, delayed at its root by
+the same two flavours to the core tree's latency at the spine registers at
+SS and FF, because AXI and core registers exchange data every cycle.
 ``sns_ref_clk`` gets a small tree near the sensor.
 
 The limits that the project's own checks hold are listed below.
@@ -497,43 +502,48 @@ their bars.
 ===========  =========================  ======================
 Draw         Over all modules (bar 26)  Control logic (bar 14)
 ===========  =========================  ======================
-partition    27 of 30                   18 of 20
-cluster      28 of 30                   19 of 20
+partition    30 of 30                   19 of 20
+cluster      29 of 30                   19 of 20
 ===========  =========================  ======================
 
-The survivors are listed below with the reason that no short test of the
-current bench catches them.
+The survivors are listed below with the reason that no run of the bench
+catches them. The bench's directed phases catch the others that short runs
+had missed: operations issued at the credit limit with the lanes holding
+their results (``launch_banks``), and an idle bank and the AXI access clock
+gate in scan capture (``core_reset``, interface section 3.4).
 
 ====================================  =========================================
 Survivor                              Reason
 ====================================  =========================================
-bit 31 of ``PIX_LAUNCHES``            needs 2^31 pixel allocations
-``test_mode`` on the AXI access       shows only with ``test_mode`` at 1 and
-clock gate                            ``scan_en`` at 0, a state that neither
-                                      mode uses
-pixel queue second push at entry 6    changes no output: the written entry is
-                                      past the tail and rewritten before use
-bank macro enables stuck at 1         extra reads of an idle bank. The sign-off
-(partition, two mutants)              command's analysis finds an output
-                                      difference eight cycles later, which no
-                                      run of the bench reaches
-bit 2 of the writeback queue's load   lets an operation issue up to three
-(partition)                           writebacks beyond the credit, which
-                                      overflows the queue only if launch beats
-                                      hold the bank at the worst-case arrivals
-credit computed as for an issue       delays an operation only while the load
-(partition, control logic)            sits exactly at the credit limit, where
-                                      no issue rate is specified
-``lnch_ready`` stuck at 1             the spine allocates nothing in the first
-(partition)                           cycles after a reset
+``lnch_ready`` stuck at 1             shows only at the partition's own port.
+(partition, control logic)            After any core reset the first
+                                      allocation comes at the spine's fourth
+                                      edge out of reset, and the partition's
+                                      ``lnch_ready`` has been high since the
+                                      second
+bit 31 of ``PIX_LAUNCHES``            needs 2^31 pixel allocations, or 2^31
+                                      core cycles in scan capture
+pixel queue second push at entry 6    changes no output: a second push with a
+                                      pop happens only with one free pixel
+                                      slot, so entry 6 is past the tail and
+                                      is written before it is used
 ====================================  =========================================
+
+The credit-limit phase checks the number of operations seen on ``ex_``
+after each writeback that the lanes return, and every run checks that no
+more than 13 operations with a destination have writebacks outstanding
+(interface section 5.3). In scan capture the AXI read data also loads at
+the edge that accepts the response, so the check of DROOP_COUNT there
+allows one count either way. No run reaches the case of allocation, release
+and a move to the pixel type meeting on the pixel queue with a second push
+(``hwd_free_queue.sv``, the second push into entries 16 and up).
 
 12.2 RTL freeze
 ---------------
 
 The RTL is frozen at commit ``cc3c6ec`` (the scoreboard's recent destination
-held when nothing issues). At that commit the benches cover 100% of the
-partition's lines and 98.8% of its branches, and 99.6% and 98.8% of the
+held when nothing issues). On that RTL the benches cover 100% of the
+partition's lines and 99.4% of its branches, and 99.6% and 99.1% of the
 cluster's, and the mutant runs stand at the figures above, all at or above
 their bars. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, named in its commit message.
