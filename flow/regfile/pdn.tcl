@@ -86,7 +86,11 @@ foreach {grid orients offset} [list banks_pins_east {MY R180} $macro_offset \
     define_pdn_grid -name $grid -macro -cells $macro_master -orient $orients -halo {0 0 0 0}
     add_pdn_stripe -grid $grid -layer M5 -width $strap_m5_macro_width -spacing $strap_m5_spacing \
                    -pitch $strap_m5_macro_pitch -offset $offset
-    add_pdn_connect -grid $grid -layers {M4 M5}
+    # A via of three or more cuts across the wide strap covers the whole
+    # crossing with M4, 96 nm tall, which breaks the rule on M4 widths in
+    # even multiples of the minimum (M4.W.3) at the top, where the macro's
+    # own bars are not drawn. Two cuts keep the via's M4 to 24 nm.
+    add_pdn_connect -grid $grid -layers {M4 M5} -max_columns 2
     add_pdn_connect -grid $grid -layers {M5 M6}
 }
 puts [format "macro M5 straps: %d pairs, from %.3f um (pins east) and %.3f um (pins west)" \
