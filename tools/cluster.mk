@@ -251,3 +251,9 @@ early-cluster: $(CLUSTER_EARLY) views-cluster
 
 design-cluster:
 	signoff run signoff/hwd_cluster.toml --only lock,design --out build/signoff/cluster_design
+
+# The route ECO stage's reading of the router's wiring check, on made-up
+# reports that must stop it.
+.PHONY: route-checks-bad-case
+route-checks-bad-case:
+	laypnr -exit tools/route_checks_bad_case.tcl
