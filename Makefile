@@ -323,7 +323,7 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 
 TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile,ci-cluster \
                 check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case \
-                handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case
+                handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case route-checks-bad-case
 
 # CI has no routed partition, so the top is placed on the partition's
 # placed views.
