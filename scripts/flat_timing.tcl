@@ -280,8 +280,48 @@ foreach copy $copies { read_spef -path $copy $partition_spef }
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
+# The top's own ports count from the spine registers' mean, as in the top's
+# sign-off, where the partitions are timing views, and as each copy's ports
+# count from the copy's registers below. Read on the flat netlist, the top's
+# constraints would take the mean over every copy's registers too, which
+# the clock lead puts about 30 ps before the spine's at FF. A copy of the
+# top's constraint files therefore takes its reference pins from
+# spine_mean_arrival, the spine register nearest the spine's mean.
+proc spine_mean_arrival {clock} {
+    global copies
+    foreach other [all_clocks] { set_propagated_clock $other }
+    lassign [mean_latency $clock [list in_spine $copies]] early late
+    set mean [expr {($early + $late) / 2}]
+    set best ""
+    foreach pin [all_registers -edge_triggered -clock_pins -rise_clock $clock] {
+        if {![in_spine $copies [get_full_name $pin]]} continue
+        set pin_late  [get_property $pin arrival_max_rise]
+        set pin_early [get_property $pin arrival_min_rise]
+        if {![finite $pin_late] || ![finite $pin_early]} continue
+        set off [expr {abs(($pin_early + $pin_late) / 2 - $mean)}]
+        if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $pin] }
+    }
+    if {$best eq ""} { error "no spine register of $clock has an arrival" }
+    list -clock $clock -reference_pin [lindex $best 1]
+}
+
+set sdc_copy [file join [file dirname $::env(FLAT_REPORT)] sdc_${mode}_$corner]
+file delete -force $sdc_copy
+file mkdir $sdc_copy
+set references 0
+foreach source [glob -directory [file dirname $top_sdc] *.sdc] {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    incr references [regsub -all {\mat_mean_arrival\M} $text spine_mean_arrival text]
+    set channel [open [file join $sdc_copy [file tail $source]] w]
+    puts -nonewline $channel $text
+    close $channel
+}
+if {$references == 0} { error "no at_mean_arrival in the constraints of $top_sdc" }
+
 set ::clock_tree_built 1
-read_sdc $top_sdc
+read_sdc [file join $sdc_copy [file tail $top_sdc]]
 set_propagated_clock [all_clocks]
 if {![llength [get_clocks -quiet $partition_clock]]} { error "$top_sdc creates no $partition_clock" }
 
