@@ -20,6 +20,37 @@ set block [ord::get_db_block]
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $clock_layers
 set_thread_count $::env(ROUTE_CORES)
 
+# The signal nets of the pins within 1 um of a fault, so
+# that a fault between two pins' escapes is routed again with its
+# neighbours. Alone, the two nets at a fault on the eastern attribute
+# buffer's pin edge took the same tracks again in every round.
+set route_eco_margin_um 1.0
+
+proc neighbour_nets {text} {
+    global block route_eco_margin_um
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($route_eco_margin_um * $dbu)}]
+    set names {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        foreach inst [$block getInsts] {
+            set ibox [$inst getBBox]
+            if {[$ibox xMax] < [lindex $box 0] || [$ibox xMin] > [lindex $box 2] ||
+                [$ibox yMax] < [lindex $box 1] || [$ibox yMin] > [lindex $box 3]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set pbox [$iterm getBBox]
+                if {[$pbox xMax] < [lindex $box 0] || [$pbox xMin] > [lindex $box 2] ||
+                    [$pbox yMax] < [lindex $box 1] || [$pbox yMin] > [lindex $box 3]} continue
+                lappend names [$net getName]
+            }
+        }
+    }
+    return $names
+}
+
 proc checked_nets {report} {
     global block
     detailed_route -check_only -output_drc $report
@@ -27,6 +58,7 @@ proc checked_nets {report} {
     set text [read $channel]
     close $channel
     set names [lmap {- name} [regexp -all -inline {net:(\S+)} $text] { set name }]
+    lappend names {*}[neighbour_nets $text]
     set violations [regexp -all -line {^\s*violation type} $text]
     set nets {}
     foreach name [concat $names [wiring_fault_nets]] {
@@ -35,7 +67,7 @@ proc checked_nets {report} {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
         if {$net ni $nets} { lappend nets $net }
     }
-    puts "route check: $violations violations, [llength $nets] signal nets at faults"
+    puts "route check: $violations violations, [llength $nets] signal nets at faults and beside them"
     return $nets
 }
 
