@@ -235,7 +235,9 @@ F1 to F12 are listed below with the run or check that answers each.
        heaviest load.
      - medium
      - The macros take their supply from M4 bars across their width, which
-       every M5 strap above them meets, and they draw 4 mW each.
+       every M5 strap above them meets, and they draw 4 mW each. Their own
+       M5 straps are 0.312 um wide, with the pair nearest the pins 8.4 um
+       from the pin edge (``runs/regfile_macro_grid.rst``).
      - the partition's sign-off IR check
    * - F8
      - A macro's clock and enables sit at the end of its pin edge away

@@ -362,18 +362,16 @@ below.
 =====================  ==================  ==================  =============================
 Where                  VDD                 VSS                 Run
 =====================  ==================  ==================  =============================
-partition, limit 1%    1.09% (7.66 mV),    1.14% (7.95 mV),    ``make signoff-regfile``
-                       pending             pending
+partition, limit 1%    0.89% (6.26 mV)     0.90% (6.33 mV)     ``make signoff-regfile``
 top, limit 2%          1.67% (11.7 mV)     1.62% (11.3 mV)     ``make signoff-cluster``
-sensor pins, limit 1%  0.66% (4.61 mV)     0.49% (3.42 mV)     ``make check-layout-cluster``
+sensor pins, limit 1%  0.66% (4.60 mV)     0.49% (3.42 mV)     ``make check-layout-cluster``
 =====================  ==================  ==================  =============================
 
-The figures are those of release 1.0 (``runs/release.rst``). The worst
-partition points are its eight bank macros, each fed through nine
-crossings of its own M5 straps with the M6 pairs; the outer strip's
-north-west corner, the worst point before the M6 straps were derived from
-the outline, no longer binds. The top's worst VDD point is a pixel
-attribute-buffer macro and its worst VSS point a vertex one. The sign-off analysis puts a hardened partition's whole
+The figures are those of release 1.1 (``runs/release.rst``). The worst
+partition points are a cell at the west edge (VDD) and a clock buffer
+beside ``u_bank0``'s top edge (VSS). The bank macros, each fed through the
+crossings of its own 0.312 um M5 straps with the M6 pairs, no longer bind.
+The top's worst VDD point is a pixel attribute-buffer macro and its worst VSS point a vertex one. The sign-off analysis puts a hardened partition's whole
 current into one node of its pins and a macro's into one node of its M4
 bars, so the straps and vias nearest those nodes decide the figure.
 

@@ -426,7 +426,8 @@ than extraction, and the routed copies of release 1.0 lay 11 to 36 ps after
 the spine's mean at SS and 3 to 19 ps after it at FF. With the fit the
 estimate is within a few ps of extraction, and the routed copies keep the
 clock lead (``runs/cluster_clock_lead.rst``). A copy can still land up to
-about 12 ps off the lead, since a delay cell is about 17 ps at FF.
+about 14 ps off the lead, since a delay cell is about 17 ps at FF and the
+estimate is a few ps off.
 ``axi_clk`` gets its own tree near the AXI logic, delayed at its root by
 the same two flavours to the core tree's latency at the spine registers at
 SS and FF, because AXI and core registers exchange data every cycle.

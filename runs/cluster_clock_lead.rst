@@ -118,11 +118,51 @@ estimate, with the fit FF      342.3   343.5   -17.7   -16.3   -21.6   -20.6
 extraction, routed     FF      339.6   342.9   -15.3   -17.7   -19.7   -21.4
 =====================  ======  ======  ======  ======  ======  ======  ======
 
-Every routed copy is 15.3 to 21.4 ps ahead of the mean at FF, within 3.7 ps
-of the 19 ps lead, and 13.6 to 24.6 ps ahead at SS. The root and branches
-needed no new cell at the global route in this run. The granularity of the
-mix is one delay cell, about 17 ps at FF, and the estimate's residual is a
-few ps either way, so a copy can land up to about 12 ps off the lead.
+Every routed copy of top C is 15.3 to 21.4 ps ahead of the mean at FF,
+within 3.7 ps of the 19 ps lead, and 13.6 to 24.6 ps ahead at SS. The root
+and branches needed no new cell at the global route in this run.
+
+The release 1.1 top (``runs/release.rst``), on the partition with two-cut
+strap vias, read by the same script:
+
+=====================  ======  ======  ======  ======  ======  ======  ======
+Source                 Corner  Spine   AXI     u_rf0   u_rf1   u_rf2   u_rf3
+=====================  ======  ======  ======  ======  ======  ======  ======
+estimate, with the fit SS      600.2   596.0   -24.4   -10.4   -0.3    -0.3
+extraction, routed     SS      593.9   596.0   -15.8   -11.0   +4.0    -1.3
+estimate, with the fit FF      346.1   345.2   -20.5   -20.0   -13.1   -12.8
+extraction, routed     FF      340.2   344.7   -13.5   -19.2   -8.5    -12.4
+=====================  ======  ======  ======  ======  ======  ======  ======
+
+The clock-level check of the release run (``make check-layout-cluster``),
+which reads each view's insertion at the pin's slew where this script
+takes the first entry, puts the copies 10.3 to 18.0 ps ahead of the
+spine's mean at FF (within 8.7 ps of the lead) and from 15.1 ps ahead to
+5.4 ps behind at SS, against the 50 ps limit:
+
+::
+
+    PASS  partition_skew  worst u_regfile0 -15.1 ps against the spine mean (limit 50), partitions 585.5 to 606.0 ps  (SS)
+    PASS  partition_skew  worst u_regfile1 -18.0 ps against the spine mean (limit 50), partitions 327.3 to 335.0 ps  (FF)
+
+By this script ``u_regfile2`` is 8.5 ps ahead at FF, 10.5 ps short of the
+lead, so the aim of 10 ps is met by the check's measure and missed by
+0.5 ps by the script's. At the global route it was the latest copy, 16.0 ps
+(SS) and 4.5 ps (FF) short of the lead, and the root's mix added no cell,
+because one cell of either flavour (about 27 to 32 ps at SS, 17 ps at FF)
+would have left the FF side 12 ps over, worse against its tolerance of
+4.6 ps than the shortfall. Extraction then put it 4.6 ps later than the
+estimate. The granularity of the mix is one delay cell, about 17 ps at FF,
+and the estimate's residual is up to 6 ps either way, so a copy can land
+up to about 14 ps off the lead. A finer step (sizing the branch drivers or
+the root's last cell) or a balance on the extracted routed top, as an ECO
+stage, would close it; neither was tried.
+
+In the release run's flat timing (``make timing-flat``) the outer-edge
+input hold at FF is met by 36.1 to 44.1 ps across the copies
+(``wb_data[483]``), from +1.3 ps at ``sm0_wb_data[34]`` in release 1.0, and
+the AXI-to-core skew is -1.2 ps at FF and -6.3 ps at SS, from -10.1 and
++40.8 ps.
 
 The detailed route of top B left 97 violations along the eastern
 attribute-buffer macros' pin edge and at the inner-edge pins, and the new

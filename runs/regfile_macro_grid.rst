@@ -64,12 +64,24 @@ number of M5 tracks, so that on every macro the pair nearest the pins
 stands 8.4 um from the pin edge and the farthest 2.6 um from the back
 edge. Width, pitch and number of straps are unchanged.
 
+The top's DRC on the first layouts of this grid found 2,966 breaks of
+``M4.W.3`` (M4 widths in even multiples of the minimum) at every crossing of
+a 0.312 um strap with a macro's M4 bars. A via of three or more cuts there
+covers the whole crossing with M4, 0.312 by 0.096 um, and the partition's
+own DRC does not see it, because the macro is a black box there and its
+bars are not drawn. The macro grids' M4 to M5 vias are therefore held to
+two cuts (``-max_columns 2``), whose M4 is 0.104 by 0.024 um, as in
+release 1.0. No via option of the grid gave a wider via with a legal M4
+pad: three, four or five cuts, the kit's wide-cut rule (at a 0.216 um
+strap) and the minimum-width option all drew the 96 nm pad.
+
 3. Results
 ==========
 
 Each layout below was routed in full on four threads from the same
-netlist, and its drop read by ``signoff run signoff/hwd_regfile.toml
---only ir``.
+netlist, and its drop read by the sign-off's IR check (``signoff run
+signoff/hwd_regfile.toml --only ir``, and the release run's whole
+sign-off for the last row).
 
 ===========================  ===============  ===============  ==============  ==========
 Macro straps                 VDD drop         VSS drop         Router faults   ECO rounds
@@ -77,18 +89,24 @@ Macro straps                 VDD drop         VSS drop         Router faults   E
 0.12 um, one grid (1.0)      7.66 mV, 1.09%   7.95 mV, 1.14%   46              1
 0.312 um, one grid           5.85 mV, 0.836%  5.78 mV, 0.826%  1,131           4
 0.312 um, grid by pin side   6.07 mV, 0.868%  6.38 mV, 0.911%  0               0
+same, vias of two cuts       6.26 mV, 0.894%  6.33 mV, 0.904%  85              1
 ===========================  ===============  ===============  ==============  ==========
 
-The worst nodes of the kept layout are a cell at the west edge
-(``_25662_`` at (0.189, 44.01) um, VDD) and one beside ``u_bank0``'s top
-edge (``_35688_`` at (25.353, 89.64) um, VSS), no longer the macros. The
-wider grid's nodes were the outer-edge port buffers at mid-height
-(``input5713`` at (0.243, 63.45) um). The first row is release 1.0's record.
+The kept layout is the last row, that of release 1.1. Its worst nodes are
+a cell at the west edge (``_25150_`` at (0.189, 44.01) um, VDD) and a clock
+buffer beside ``u_bank0``'s top edge (``clkbuf_0__07919_`` at (26.244,
+89.64) um, VSS), no longer the macros; two cuts in place of five at each
+macro crossing cost 0.03 points on VDD. The detailed route of that layout
+ended with 85 faults, which one round of the route ECO stage (60 nets)
+cleared. The first row is release 1.0's record, and the second and third
+were routed from this record's commits before the vias were held to two
+cuts; their worst nodes were the outer-edge port buffers at mid-height
+(``input5713`` at (0.243, 63.45) um) and the same west-edge cell.
 
 ::
 
-    drop/VDD  pass  0.86757 % (at most 1), 6.07 mV at _25662_ (0.189, 44.01)
-    drop/VSS  pass  0.91129 % (at most 1), 6.38 mV at _35688_ (25.353, 89.64)
+    drop/VDD  pass  0.89371 % (at most 1), 6.26 mV at _25150_ (0.189, 44.01)
+    drop/VSS  pass  0.904 % (at most 1), 6.33 mV at clkbuf_0__07919_ (26.244, 89.64)
 
 The pending row of the partition's drop was removed, since nothing fails
 under it. The pins, the outline and the rest of the grid are unchanged.

@@ -1,13 +1,243 @@
 .. ==========================================================================
-.. release.rst  Release 1.0: whole sign-off of both levels from a clean checkout
+.. release.rst  Releases 1.1 and 1.0: whole sign-off from a clean checkout
 .. ==========================================================================
 
 ====================================
-Run record: release 1.0
+Run record: releases 1.1 and 1.0
 ====================================
 
-1. Run
-======
+1. Release 1.1: run
+===================
+
+Release 1.1 is commit ``0b921f7``. The run started at 16:56 from a clean
+clone of commit ``0a8497c`` with an empty ``build/`` and the lock beside it,
+on a machine of 15 cores and 47 GB, and ran ``make signoff
+SIGNOFF_FLAGS=--record`` (layout on four threads, sign-off on eight). The
+partition was routed to GDS by 18:00, and its whole sign-off began. Beside
+it, ``make views-regfile`` and ``make final-cluster`` built the top, whose
+route ECO stage left 3 violations between two pins' escapes on the eastern
+vertex attribute buffer's pin edge after four rounds, and stopped. Commit
+``0b921f7`` changes that stage alone among the files of the layout (each
+round also reroutes the nets of the pins within 1 um of a fault), and adds
+the bad cases of the wiring check, the reference of the top's own ports in
+flat timing and their make targets. The clone was checked out at
+``0b921f7`` at 18:14, while the partition's whole sign-off went on; make
+found every partition stage up to date by the content of its inputs and
+ran the top again from its route ECO stage, which closed in one round of
+14 nets. Everything below comes from that clone:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` (16:56 to 19:28):
+  synthesis, the partition's layout and whole sign-off, its views one corner
+  a session, the top's layout and whole sign-off. ``--record`` wrote
+  ``runs/signoff.csv``.
+- Beside it, once the top was routed, ``make handoff`` (18:15 to
+  19:30) and ``signoff run signoff/hwd_cluster.toml --release``
+  (18:15 to 19:14); once the partition's whole run ended,
+  ``signoff run signoff/hwd_regfile.toml --release`` (18:39 to 19:28), each
+  into a folder of its own.
+- The project's own checks: ``make check-floorplan-regfile
+  check-floorplan-cluster cells-regfile cells-cluster``, ``make scan-regfile
+  scan-cluster reset-x-regfile reset-x-cluster``, ``make pin-order`` and the
+  two routed pictures once the top was routed, and ``make
+  check-layout-regfile check-layout-cluster`` and ``make -j3 timing-flat``
+  once the whole runs had written their layouts and reports (to 19:30, and the flat sessions of shift mode to beyond this record).
+
+The run changed only generated files of the clone: ``runs/signoff.csv``,
+the pin tables in ``doc/pins/`` and the two pictures, which are committed
+from it. Setup figures are at SS and hold figures at FF, in ps.
+
+2. Release 1.1: verdicts
+========================
+
+The verdicts as printed are listed below.
+
+======================================  ==============================================================
+Run                                     Last line
+======================================  ==============================================================
+``make signoff``, partition             SIGNOFF PASS hwd_regfile: 28 passed; not applicable: frozen,
+                                        antenna, rebuilt, levels, faults, record
+``make signoff``, top                   SIGNOFF FAIL hwd_cluster (not signed off): 26
+                                        passed; failed: slack; open:
+                                        parasitics, electrical; not
+                                        applicable: frozen, antenna, rebuilt,
+                                        faults, record
+``--release``, partition                SIGNOFF PASS hwd_regfile: 29 passed; not
+                                        applicable: frozen, antenna, rebuilt,
+                                        levels, faults
+``--release``, top                      SIGNOFF FAIL hwd_cluster (not signed off): 25
+                                        passed; failed: parasitics, slack,
+                                        electrical, levels, record; not
+                                        applicable: frozen, antenna, rebuilt,
+                                        faults
+======================================  ==============================================================
+
+The partition is signed off. Its whole run passes every check, the lock
+among them, and its static drop is within its share:
+
+::
+
+    drop/VDD  pass  0.89371 % (at most 1), 6.26 mV at _25150_ (0.189, 44.01)
+    drop/VSS  pass  0.904 % (at most 1), 6.33 mV at clkbuf_0__07919_ (26.244, 89.64)
+
+The top is not. Besides its two ``tool:`` items, ``slack`` fails on the
+minimum period that the partition's timing view gives its clock pin:
+
+::
+
+    FAIL  slack  35 of 36 items passed
+          fail min_period/func/SS: -0.011507 ns (at least 0), u_regfile0/core_clk; 4 of 4 endpoints miss
+
+The partition's own worst setup path at SS is met by 18.0 ps (section 2,
+below), and the top's derates on the view take the rest. The ``tool:``
+items print as before:
+
+::
+
+    fail SS: 6476 of 22010 loaded nets have no or partial parasitics (unrouted or open?): sm0_ex_code[0], ...
+    fail port_buffers: 6476 ports meet logic with no buffer or pad between: sm0_ex_code[0], ...
+
+The top's ``--release`` run began at 18:15, beside the partition's runs,
+and allows nothing open, so the two ``tool:`` items fail there. Its
+``levels`` item found no partition run that had judged the GDS while the
+partition's ``--release`` run, started at 18:39 into a folder of its own,
+was going; the partitions' power was therefore left out (60.2 mW in place
+of the whole run's figure), and ``record`` missed the figures recorded at
+release 1.0 (power, setup +46.8 against +105.7 ps, wire length). It was not
+run again. Its other checks, DRC after 3,500 s among them, pass.
+
+The figures of the whole runs are below (``runs/signoff.csv`` holds those
+that ``--record`` wrote).
+
+================================  ====================  ====================
+Figure                            Partition             Top
+================================  ====================  ====================
+setup slack, SS                   +18.0 ps              +46.8 ps
+hold slack, FF                    +6.6 ps               +12.6 ps
+static drop VDD                   0.89%, 6.26 mV        1.67%, 11.7 mV
+static drop VSS                   0.90%, 6.33 mV        1.62%, 11.3 mV
+workload power                    63.8 mW               315.2 mW
+placed cells (no taps)            32,137                14,606
+synthesized cells                 23,942                9,178
+router faults, DRC, LVS           0, pass, pass         0 (one ECO round), pass, pass
+lines / branches covered          100% / 99.4%          99.6% / 99.1%
+mutants caught (all / control)    100% / 95%            96.7% / 95%
+gate-level runs                   24 of 24              24 of 24
+================================  ====================  ====================
+
+The partition's worst setup path runs from ``u_launch.beat_warp[0]`` to the
+write data of ``u_bank1.u_ram_low`` (``wd_in[165]``), whose last net,
+rerouted by the route ECO stage, loads its ``NAND2x2`` driver with 70 fF and
+has a slew of 0.58 ns at the pin. Setup is met there by 18.0 ps, where the
+earlier layouts of this record had about 98 ps. The route ECO stage repairs
+slew before its fault rounds and not after them, so a net that a round
+lengthens is left as it is; that is a weakness of the stage.
+
+3. Release 1.1: the project's own checks
+========================================
+
+The project's own checks of the release run are listed below.
+
+========================================  ========  =====================================================
+Check                                     Verdict   Figure
+========================================  ========  =====================================================
+``check-area-regfile``                    OPEN      55.5% (target 56%), 5,086 um2 of cells and taps over
+                                                    9,167 um2 of core less macros; pending
+``check-area-cluster``                    OPEN      each copy 55.5% (pending); channels 4.956 um
+                                                    (limit 10)
+``check-slvt-cluster``                    PASS      0.9% partition, 4.3% top, 1.3% whole (limit 32%)
+``check-halo-cluster``                    PASS      no cell and no M1 to M4 shape in the 5 um halo
+``check-sensor-ir-cluster``               PASS      0.657% VDD, 0.488% VSS (limit 1%)
+``check-port-buffers-cluster``            PASS      6,476 ``smN_`` ports, each on its pin alone
+``check-clock-levels-cluster-SS``         PASS      worst ``u_regfile0`` -15.1 ps (limit 50), copies
+                                                    -15.1 to +5.4 ps against the spine's mean
+``check-clock-levels-cluster-FF``         PASS      worst ``u_regfile1`` -18.0 ps (limit 50), copies
+                                                    -18.0 to -10.3 ps against the spine's mean
+``check-floorplan-regfile``               PASS      51.6% placed (target 51.6 +- 3), 8 chains of 730
+                                                    and 731 flops
+``check-floorplan-cluster``               PASS      aspect 1.272, channels 4.956 um, sensor centred
+``scan-regfile``, ``scan-cluster``        PASS      8 and 36 chains, 803 shift cycles
+``reset-x-regfile``, ``reset-x-cluster``  PASS      RTL and netlists, 455 and 2,214 registers with a
+                                                    reset
+``pin-order``                             PASS      1,619 west and 306 east pins (partition), 3,238 on
+                                                    each side and 448 south (top), tables unchanged
+``timing-flat`` func SS                   PASS      setup +18.1, hold +21.6, AXI-to-core -6.3 ps
+``timing-flat`` func FF                   PASS      setup +273.2, hold +6.6, AXI-to-core -1.2 ps;
+                                                    outer-edge input hold +36.1 ps or more
+``timing-flat`` shift SS and FF           --        not finished when this record was written
+``handoff``                               PASS      the hand-off SDC of each level and mode gives the
+                                                    flow SDC's worst slack
+========================================  ========  =====================================================
+
+The cells by origin (``make cells-regfile cells-cluster``) are 35,045 in
+the routed partition (2,908 of them taps, 2,706 hold buffers) and 19,251
+at the top (4,645 taps, 1,654 hold buffers).
+
+
+4. Release 1.1: README figures against the run
+==============================================
+
+Every figure of the README's targets table was compared with this run. The
+figures below differed from release 1.0's README and were corrected from
+the run; the others (outlines, channel, bench cycles, scan chains, pin
+tables) were equal.
+
+==================================  ================================  ================================
+Figure                              Release 1.0                       Release 1.1 run
+==================================  ================================  ================================
+partition setup / hold              +100.4 / +5.1 ps                  +18.0 / +6.6 ps
+top setup / hold                    +105.7 / +9.5 ps                  +46.8 / +12.6 ps
+flat setup / hold                   +100.4 / +1.3 ps                  +18.1 / +6.6 ps
+AXI-to-core skew, flat              -10.1 (FF), +40.8 (SS) ps         -1.2 (FF), -6.3 (SS) ps
+clock levels                        +11.2 to +35.5 (SS), +3.3 to      -15.1 to +5.4 (SS), -18.0 to
+                                    +18.5 ps (FF)                     -10.3 ps (FF)
+partition utilization               55.6%                             55.5%
+cells as placed                     144,948 (32,716 and 14,084)       143,154 (32,137 and 14,606)
+cells at synthesis                  104,913 (23,942 and 9,145)        104,946 (23,942 and 9,178)
+SLVT share                          1.0%, 3.2%, 1.2%                  0.9%, 4.3%, 1.3%
+partition drop                      1.09% / 1.14%                     0.89% / 0.90%
+partition coverage                  100% / 98.8%                      100% / 99.4%
+mutants, partition                  90% / 90%                         100% / 95%
+mutants, cluster                    93.3% / 95%                       96.7% / 95%
+top routing                         0 router faults                   0 after one route ECO round
+==================================  ================================  ================================
+
+The top's drop (1.67% and 1.62%) and the sensor's (0.66% and 0.49%) are
+equal to release 1.0's.
+
+5. Release 1.1: pictures
+========================
+
+The routed partition and top of this run (``make
+runs/pictures/regfile_routed.png runs/pictures/cluster_routed.png``).
+
+.. image:: pictures/regfile_routed.png
+   :width: 600
+
+.. image:: pictures/cluster_routed.png
+   :width: 600
+
+6. Open after release 1.1
+=========================
+
+- Partition utilization: 55.5% against 56% (pending, unchanged attempts).
+- Top ``parasitics`` and ``electrical:port_buffers``: ``tool:`` items, tried
+  again with ``signoff`` 1.6d with the same result.
+- Top ``slack``: the partition view's minimum period misses by 11.5 ps at SS.
+  The partition's route ECO stage repairs slew before its fault rounds and
+  not after them, and a net that its one round rerouted (70 fF into
+  ``u_bank1.u_ram_low``'s ``wd_in[165]``, 0.58 ns of slew) took the
+  partition's setup from about +98 ps on the earlier layouts to +18.0 ps.
+  A repair after the rounds is the fix; it was not run.
+- The clock lead is kept within 8.7 ps at FF by the clock-level check, with
+  about 14 ps possible from the step of one delay cell and the estimate
+  (``runs/cluster_clock_lead.rst``).
+- The top's ``--release`` run was not repeated after the partition's runs
+  had ended, so its ``levels`` and ``record`` items are not judged on the
+  finished partition.
+
+
+7. Release 1.0: run
+===================
 
 Release 1.0 is commit ``ec7805b``. The run started from a clean clone of
 that commit with an empty ``build/`` on a machine of 15 cores and 47 GB,
@@ -39,8 +269,8 @@ printed its ``lock`` check as not applicable; the lock was placed beside it
 before the top's run, whose ``lock`` check passed, and both ``--release``
 runs compared it. Setup figures are at SS and hold figures at FF, in ps.
 
-2. Verdicts
-===========
+8. Release 1.0: verdicts
+========================
 
 Each verdict line is given as the run printed it.
 
@@ -95,8 +325,8 @@ mutants caught (all / control)    90% / 90%             93.3% / 95%
 gate-level runs                   24 of 24              24 of 24
 ================================  ====================  ====================
 
-3. The project's own checks
-===========================
+9. Release 1.0: the project's own checks
+========================================
 
 ========================================  ========  =====================================================
 Check                                     Verdict   Figure
@@ -144,8 +374,8 @@ Copy            Input setup   Input hold    Output setup  Output hold
 ``u_regfile3``  138.5         15.6          176.4         146.1
 ==============  ============  ============  ============  ============
 
-4. README figures against the run
-=================================
+10. Release 1.0: README figures against the run
+===============================================
 
 Every figure of the README's targets table was compared with this run. The
 figures below differed from the README of the previous layouts and were
@@ -172,20 +402,14 @@ top drop                            1.87% / 1.63%                     1.67% / 1.
 sensor drop                         0.61% / 0.48%                     0.66% / 0.49%
 ==================================  ================================  ================================
 
-5. Pictures
-===========
+11. Release 1.0: pictures
+=========================
 
-The routed partition and top of this run (``make
-runs/pictures/regfile_routed.png runs/pictures/cluster_routed.png``).
+The pictures in ``runs/pictures/`` were made again by the release 1.1 run
+(section 5), and release 1.0's are in the history of commit ``b132b38``.
 
-.. image:: pictures/regfile_routed.png
-   :width: 600
-
-.. image:: pictures/cluster_routed.png
-   :width: 600
-
-6. After the release run
-========================
+12. After the release 1.0 run
+=============================
 
 While the release ran, one more partition layout was made from the
 release commit with the bank macros' own M5 straps 0.312 um wide in place
