@@ -40,7 +40,7 @@ ran the top again from its route ECO stage, which closed in one round of
   scan-cluster reset-x-regfile reset-x-cluster``, ``make pin-order`` and the
   two routed pictures once the top was routed, and ``make
   check-layout-regfile check-layout-cluster`` and ``make -j3 timing-flat``
-  once the whole runs had written their layouts and reports (to 19:30, and the flat sessions of shift mode to beyond this record).
+  once the whole runs had written their layouts and reports (to 19:30, and the flat sessions of shift mode to 19:42).
 
 The run changed only generated files of the clone: ``runs/signoff.csv``,
 the pin tables in ``doc/pins/`` and the two pictures, which are committed
@@ -163,7 +163,7 @@ Check                                     Verdict   Figure
 ``timing-flat`` func SS                   PASS      setup +18.1, hold +21.6, AXI-to-core -6.3 ps
 ``timing-flat`` func FF                   PASS      setup +273.2, hold +6.6, AXI-to-core -1.2 ps;
                                                     outer-edge input hold +36.1 ps or more
-``timing-flat`` shift SS and FF           --        not finished when this record was written
+``timing-flat`` shift SS and FF           PASS      setup +1,088.3 (SS), hold +21.6 (SS) and +6.6 ps (FF)
 ``handoff``                               PASS      the hand-off SDC of each level and mode gives the
                                                     flow SDC's worst slack
 ========================================  ========  =====================================================

@@ -67,7 +67,7 @@ timing figure is an estimate. Sign-off figures of the release run are in
 | Core clock, top | 850 MHz | sign-off: setup +46.8 ps (SS), hold +12.6 ps (FF); flat over both levels and every partition copy: setup +18.1 ps (SS), hold +6.6 ps (FF) | `make signoff-cluster`, `make timing-flat` |
 | AXI clock | 425 MHz (2.352 ns, aligned) | met at sign-off; AXI-to-core skew flat -1.2 ps (FF), -6.3 ps (SS), limit 50 ps | `make timing-flat` |
 | Sensor reference clock | 100 MHz, asynchronous | bounded crossings, `crossings` passes | `make signoff-cluster` |
-| Partition port budgets | the team's (spec. section 10) | every row of every copy met in functional mode at both corners; shift mode had not finished when this record was written | `make timing-flat` |
+| Partition port budgets | the team's (spec. section 10) | every row of every copy met in functional mode at both corners and in shift mode | `make timing-flat` |
 | Clock levels (partition tree against the spine's mean) | within 50 ps at SS and FF | copies 15.1 ps ahead to 5.4 ps behind the spine registers' mean (SS), 10.3 to 18.0 ps ahead (FF) | `make check-layout-cluster` |
 | Clock lead (spec. section 11) | 19 ps ahead of the spine's mean | routed copies 10.3 to 18.0 ps ahead at FF, within 8.7 ps of the lead (`runs/cluster_clock_lead.rst`) | `make check-layout-cluster` |
 | Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top (26, 728, 728, 729); all 36 shift through | `make scan-cluster` |
