@@ -23,6 +23,10 @@ run_layout = laypnr -exit $(1) > $(2) 2>&1 \
 	if grep -E '\[WARNING ($(unmatched_codes))\]' $(2); then \
 	    echo "$(2): a constraint matches nothing"; exit 1; fi
 
+# The partition's route ECO stage sources this hook for its repair rounds
+# on extracted wires (laypnr's repair_routed_timing).
+ROUTE_REPAIR := tools/route_repair.tcl
+
 # --------------------------------------------------------------------------
 # Equivalence (gatesyn ref, eqcheck)
 # --------------------------------------------------------------------------
