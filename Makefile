@@ -88,7 +88,8 @@ $(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) 
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
-$(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl FORCE
+$(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl \
+                              $(ROUTE_REPAIR) FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_eco.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
 	$(call write_stamp)
@@ -141,7 +142,8 @@ $(REGFILE)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
 $(REGFILE)/results/9_route.odb: $(REGFILE)/stamps/detail_route.sha
 	$(call run_layout,flow/regfile/detail_route.tcl,$(REGFILE)/logs/9_route.log)
 
-$(REGFILE)/results/9_eco.odb: export ROUTE_CORES := $(ROUTE_CORES)
+$(REGFILE)/results/9_eco.odb: export ROUTE_CORES  := $(ROUTE_CORES)
+$(REGFILE)/results/9_eco.odb: export ROUTE_REPAIR := $(ROUTE_REPAIR)
 $(REGFILE)/results/9_eco.odb: $(REGFILE)/stamps/route_eco.sha
 	$(call run_layout,flow/regfile/route_eco.tcl,$(REGFILE)/logs/9_eco.log)
 
