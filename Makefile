@@ -89,7 +89,7 @@ $(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) 
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl \
-                              $(ROUTE_REPAIR) FORCE
+                              flow/regfile/route_eco_checks.tcl $(ROUTE_REPAIR) FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_eco.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
 	$(call write_stamp)
@@ -325,7 +325,15 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 
 TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile,ci-cluster \
                 check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case \
-                handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case route-checks-bad-case
+                handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case route-checks-bad-case \
+                route-eco-bad-case
+
+# The partition's route ECO stage reads router reports and judges its end
+# in flow/regfile/route_eco_checks.tcl; made-up reports and figures must
+# stop it, and good ones pass.
+.PHONY: route-eco-bad-case
+route-eco-bad-case:
+	tclsh scripts/route_eco_bad_case.tcl
 
 # CI has no routed partition, so the top is placed on the partition's
 # placed views.

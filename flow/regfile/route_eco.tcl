@@ -31,14 +31,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(ROUTE_CORES)
+source flow/regfile/route_eco_checks.tcl
 
 # --------------------------------------------------------------------------
 # Settings of this stage
 # --------------------------------------------------------------------------
-# Fault rounds and repair rounds together. The router's incremental routes
-# do not repeat exactly from run to run, and a round can end with more
-# faults than it began with (60 nets gave 0 in one run and 443 in
-# another), so the limit leaves room for several.
+# Fault rounds and repair rounds together. A round can end with more
+# faults than it began with (the round of 60 nets after the slew repair
+# left none in release 1.1 and 443 nets in release 1.2, whose stage adds
+# its readings before that repair), so the limit leaves room for several.
 set route_eco_rounds      12
 # A round removes and routes again the wires of at most this many faulty
 # nets. With more, the incremental global route reroutes their neighbours
@@ -128,22 +129,6 @@ proc route_changes {report} {
                    -verbose 1
 }
 
-proc faulty_nets {report} {
-    global block
-    if {![file readable $report]} { error "no router report $report" }
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "the router report names net $name, which the layout lacks" }
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {$net ni $nets} { lappend nets $net }
-    }
-    return $nets
-}
-
 # The repair of a round comes from the hook that ROUTE_REPAIR names:
 # routed_repair REPORT SETUP_TARGET_PS extracts the routed layout, repairs
 # slew, capacitance, setup and failing hold there, legalizes the changed
@@ -228,11 +213,11 @@ detailed_route -check_only -output_drc $report
 set left [llength [faulty_nets $report]]
 set last [figures "after the last round"]
 puts "route ECO: $left nets with router faults after $rounds rounds, $repairs of them repairs"
-if {$left || [dict get $last slew] + [dict get $last cap] > 0} {
+if {[catch {eco_verdict $report $last} verdict]} {
     write_db  $results_dir/9_eco_failed.odb
     write_def $results_dir/9_eco_failed.def
-    error "the route ECO stage ends with $left nets at faults and\
-           [expr {[dict get $last slew] + [dict get $last cap]}] electrical violators"
+    error $verdict
 }
+puts "route ECO: $verdict"
 
 save_stage 9_eco
