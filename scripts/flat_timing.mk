@@ -160,3 +160,16 @@ timing-flat-bad-case-pending:
 	@mkdir -p $(FLAT_DIR)/bad_case
 	@$(call flat_case_session,func)
 	@grep -Eq '^hold .* OPEN$$' $(FLAT_DIR)/bad_case/func_SS.rpt || { echo "a listed miss did not read OPEN"; exit 1; }
+
+# --------------------------------------------------------------------------
+# Slew at the bank macros' inputs (a report, not a check)
+# --------------------------------------------------------------------------
+.PHONY: report-macro-slew-regfile
+report-macro-slew-regfile: $(call flat_libs,SS)
+	@mkdir -p $(FLAT_DIR)
+	MS_LIBS="$(call flat_libs,SS)" MS_MACRO_LIB=$(LIB_DIR)/fakeram7_64x256.lib MS_MACRO=fakeram7_64x256 \
+	MS_NETLIST=$(FLAT_PARTITION_NETLIST) MS_SPEF=$(FLAT_PARTITION_SPEF_SS) \
+	MS_SDC=sdc/hwd_regfile.func.sdc MS_REPORT=$(FLAT_DIR)/macro_slew.rpt \
+	    sta -no_splash -exit scripts/macro_slew.tcl > $(FLAT_DIR)/macro_slew.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/macro_slew.log; exit 1; }
+	@cat $(FLAT_DIR)/macro_slew.rpt

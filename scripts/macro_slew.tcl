@@ -1,0 +1,59 @@
+# ==========================================================================
+# macro_slew.tcl  Slew at the bank macros' inputs against their tables' reach
+# ==========================================================================
+# Reads the routed partition as sign-off wrote it (netlist and extracted
+# parasitics of the slow corner) and reports, for each input pin of the
+# bank macros, the slew at SS against the macro library's default maximum
+# transition, which is also where its input tables end. The pins have no
+# limit of their own, so this is a report and not a check: it prints the
+# count and the worst pins, and stops only when it cannot read its inputs
+# or finds no macro pin.
+#
+#   MS_LIBS       Liberty files of the slow corner, cells first
+#   MS_MACRO_LIB  the macro's Liberty (its default_max_transition)
+#   MS_MACRO      the macro's cell name
+#   MS_NETLIST    routed netlist; MS_SPEF its parasitics; MS_SDC constraints
+#   MS_REPORT     report file
+
+foreach name {MS_LIBS MS_MACRO_LIB MS_MACRO MS_NETLIST MS_SPEF MS_SDC MS_REPORT} {
+    if {![info exists ::env($name)]} { error "$name is not set" }
+}
+foreach path [concat $::env(MS_LIBS) $::env(MS_NETLIST) $::env(MS_SPEF) $::env(MS_SDC)] {
+    if {![file readable $path]} { error "cannot read $path" }
+}
+
+# The macro library's limit, in its own time unit.
+set channel [open $::env(MS_MACRO_LIB)]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit] ||
+    ![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} {
+    error "no time unit or default_max_transition in $::env(MS_MACRO_LIB)"
+}
+set limit_ps [expr {$unit eq "ns" ? $limit * 1000.0 : $limit}]
+
+foreach lib $::env(MS_LIBS) { read_liberty $lib }
+read_verilog $::env(MS_NETLIST)
+link_design hwd_regfile
+read_sdc $::env(MS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(MS_SPEF)
+
+set rows {}
+set pins 0
+foreach cell [get_cells -filter "ref_name == $::env(MS_MACRO)" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        incr pins
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit_ps} { lappend rows [list [get_full_name $pin] $slew] }
+    }
+}
+if {$pins == 0} { error "no input pin of $::env(MS_MACRO) found" }
+
+set out [open $::env(MS_REPORT) w]
+puts $out [format "macro inputs over %.0f ps at SS: %d of %d" $limit_ps [llength $rows] $pins]
+foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 19] {
+    puts $out [format "    %-44s %6.1f ps" {*}$row]
+}
+close $out
+puts [read [open $::env(MS_REPORT)]]
