@@ -367,8 +367,8 @@ top, limit 2%          1.67% (11.7 mV)     1.62% (11.3 mV)     ``make signoff-cl
 sensor pins, limit 1%  0.66% (4.60 mV)     0.49% (3.42 mV)     ``make check-layout-cluster``
 =====================  ==================  ==================  =============================
 
-The figures are those of release 1.1 (``runs/release.rst``). The worst
-partition points are a cell at the west edge (VDD) and a clock buffer
+The figures are those of release 1.2 (``runs/release.rst``). The worst
+partition points are a port buffer at the west edge (VDD) and a clock buffer
 beside ``u_bank0``'s top edge (VSS). The bank macros, each fed through the
 crossings of its own 0.312 um M5 straps with the M6 pairs, no longer bind.
 The top's worst VDD point is a pixel attribute-buffer macro and its worst VSS point a vertex one. The sign-off analysis puts a hardened partition's whole
@@ -387,12 +387,12 @@ Source                      Count   Power       Where stated
                                                 sensor's Liberty
 ==========================  ======  ==========  ===========================
 
-The workload draws 63.7 mW in each partition copy (``make
-signoff-regfile``) and 314.6 mW in the block (``make signoff-cluster``),
-both at TT. The macro power that each run reports equals the macros'
+The workload draws 63.8 mW in each partition copy (``make
+signoff-regfile``) and 315.1 mW in the block (``make signoff-cluster``),
+both at TT, in release 1.2. The macro power that each run reports equals the macros'
 Liberty power plus the stated figures above. The eight bank macros of a
 partition come to 52.8 mW, of which 20.8 mW is from their Liberty. At the
-top, the macro power is the four partition copies at 63.7 mW each, 37.8 mW of
+top, the macro power is the four partition copies at 63.8 mW each, 37.8 mW of
 attribute-buffer Liberty power, the 16 mW stated for those macros, and the
 sensor twice (section 8).
 

@@ -34,4 +34,7 @@ Run                            Stage       WNS     TNS     Hold    Overflow    D
 ``cluster_clock_lead`` (C)     route       --      --      --      0 edges     0      100,072 um2 die
 ``release`` 1.1 (partition)    sign-off    +18.0   0       +6.6    0 edges     0      21,616 um2 core, 55.5%
 ``release`` 1.1 (top)          sign-off    +46.8    0       +12.6     0 edges     0      100,072 um2 die
+``regfile_route_eco`` (B)      sign-off    +107.3  0       +6.3    0 edges     0      21,616 um2 core, trial
+``release`` 1.2 (partition)    sign-off    +101.3  0       +6.5    0 edges     0      21,616 um2 core, 55.5%
+``release`` 1.2 (top)          sign-off    +100.4  0       +5.8    0 edges     0      100,072 um2 die
 =============================  ==========  ======  ======  ======  ==========  =====  =========================

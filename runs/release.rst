@@ -1,12 +1,289 @@
 .. ==========================================================================
-.. release.rst  Releases 1.1 and 1.0: whole sign-off from a clean checkout
+.. release.rst  Releases 1.2, 1.1 and 1.0: whole sign-off from a clean checkout
 .. ==========================================================================
 
-====================================
-Run record: releases 1.1 and 1.0
-====================================
+==========================================
+Run record: releases 1.2, 1.1 and 1.0
+==========================================
 
-1. Release 1.1: run
+1. Release 1.2: run
+===================
+
+Release 1.2 is commit ``a3c1e3a``. The run began at 20:10 from a clean
+clone of commit ``e0d6ef9`` with an empty ``build/`` and the lock beside
+it, on a machine of 15 cores and 47 GB, and made the partition up to its
+detailed route (``make build/hwd_regfile/results/9_route.odb``, layout on
+four threads) while the new route ECO stage was tried on copies of
+release 1.1's routed database (``runs/regfile_route_eco.rst``). At 21:01
+the clone was checked out at ``a3c1e3a``, whose changes against
+``e0d6ef9`` touch, among the files of the layout, only the partition's
+route ECO stage (the stage, its repair hook and their make lines); make
+found every earlier stage up to date by the content of its inputs.
+
+A first start of the rest ran several make runs at once; two of them
+raced on one stamp file, and two ran the partition's route ECO stage into
+one folder. It was stopped within three minutes, before that stage had
+written anything but its log and reports, and the rest ran again from the
+routed database, one make run at a time:
+
+- ``make build/hwd_regfile/results/final.odb
+  build/hwd_regfile/results/final.gds`` (21:04 to 21:35): the route ECO
+  stage (section 2 of ``runs/regfile_route_eco.rst`` gives its rounds) and
+  the partition's final stages.
+- ``make signoff SIGNOFF_FLAGS=--record`` (21:35 to 22:41): the
+  partition's whole sign-off, its views one corner a session, the top's
+  layout and views and its whole sign-off. ``--record`` wrote
+  ``runs/signoff.csv``. Beside the partition's whole sign-off, ``make
+  views-regfile final-cluster`` (21:36 to 21:41) built the partition's
+  views and the top's layout, which make then found up to date.
+- Once that had ended, ``signoff run signoff/hwd_regfile.toml --release``
+  (22:41 to 23:19), and once that had ended, ``signoff run
+  signoff/hwd_cluster.toml --release`` (23:19 to 00:03), each into a folder of
+  its own, with no other sign-off run beside them.
+- The project's own checks, one make run after the other, from 22:41, as
+  the top's whole run was writing its last line (its layout and reports
+  were written): ``make check-layout-regfile check-layout-cluster
+  check-floorplan-regfile check-floorplan-cluster cells-regfile
+  cells-cluster`` (to 22:44), ``make -j2 timing-flat`` (to 23:12), ``make
+  scan-regfile scan-cluster reset-x-regfile reset-x-cluster`` (to 23:14)
+  and ``make pin-order runs/pictures/regfile_routed.png`` (to 23:15); then
+  ``make handoff`` (23:17 to 00:12), beside the ``--release`` runs.
+
+The run changed only generated files of the clone: ``runs/signoff.csv``,
+the pin tables in ``doc/pins/`` and the two pictures, which are committed
+from it. Setup figures are at SS and hold figures at FF, in ps.
+
+2. Release 1.2: verdicts
+========================
+
+The verdicts as printed are listed below.
+
+======================================  ==============================================================
+Run                                     Last line
+======================================  ==============================================================
+``make signoff``, partition             SIGNOFF PASS hwd_regfile: 28 passed; not applicable: frozen,
+                                        antenna, rebuilt, levels, faults, record
+``make signoff``, top                   SIGNOFF OPEN hwd_cluster (not signed off): 27 passed; open:
+                                        parasitics, electrical; not applicable: frozen, antenna,
+                                        rebuilt, faults, record
+``--release``, partition                SIGNOFF PASS hwd_regfile: 29 passed; not
+                                        applicable: frozen, antenna, rebuilt,
+                                        levels, faults
+``--release``, top                      SIGNOFF FAIL hwd_cluster (not signed off): 28 passed;
+                                        failed: parasitics, electrical; not applicable: frozen,
+                                        antenna, rebuilt, faults
+======================================  ==============================================================
+
+The partition is signed off, with its setup margin restored: +101.3 ps at
+SS, from +18.0 ps in release 1.1. Its worst setup path runs from
+``u_launch.beat_warp[0]`` to ``u_bank1.u_ram_low`` ``wd_in[46]``, and its
+static drop is as in release 1.1:
+
+::
+
+    drop/VDD  pass  0.894 % (at most 1), 6.26 mV at output6116 (0.216, 44.01)
+    drop/VSS  pass  0.90443 % (at most 1), 6.33 mV at clkbuf_0__07919_ (26.244, 89.64)
+
+The top's whole run is open on its two ``tool:`` items alone, as printed:
+
+::
+
+    fail SS: 6476 of 21344 loaded nets have no or partial parasitics (unrouted or open?): sm0_ex_code[0], ...
+    fail port_buffers: 6476 ports meet logic with no buffer or pad between: sm0_ex_code[0], ...
+
+Its ``slack`` item, which failed in release 1.1 on the partition view's
+minimum period, passes with all 36 items, and ``levels`` finds the
+partition's whole run PASS.
+The top's ``--release`` run allows nothing open, so its two ``tool:``
+items fail there, and they alone: it ran once the partition's
+``--release`` run had ended, with no other sign-off run beside it, and
+its ``levels`` item (the partition's run PASS) and its ``record`` item (23
+of 23 figures as this run recorded them) pass.
+
+The figures of the whole runs are below (``runs/signoff.csv`` holds those
+that ``--record`` wrote).
+
+================================  ====================  ====================
+Figure                            Partition             Top
+================================  ====================  ====================
+setup slack, SS                   +101.3 ps             +100.4 ps
+hold slack, FF                    +6.5 ps               +5.8 ps
+static drop VDD                   0.89%, 6.26 mV        1.67%, 11.7 mV
+static drop VSS                   0.90%, 6.33 mV        1.62%, 11.3 mV
+workload power                    63.8 mW               315.1 mW
+placed cells (no taps)            32,138                13,940
+synthesized cells                 23,942                9,155
+router faults, DRC, LVS           0, pass, pass         0 (no ECO round), pass, pass
+lines / branches covered          100% / 99.4%          99.6% / 99.1%
+mutants caught (all / control)    100% / 95%            96.7% / 95%
+gate-level runs                   24 of 24              24 of 24
+================================  ====================  ====================
+
+The top's worst setup path runs from the spine's launch registers through
+``sm2_wb_data[399]`` into ``u_regfile2`` (+100.4 ps), and its worst hold
+path from the port ``pix_data[40]`` to ``u_spine.u_pix.input_data[40]``
+(+5.8 ps at FF, a port of the top's own). The cause of release 1.1's top
+setup of +46.8 ps is in ``runs/regfile_route_eco.rst``, section 5: the
+partition's route ECO round had lengthened a net on the ``wb_data[35]``
+input path (87 ps inside the partition), and the restored clock lead takes
+the rest from the partitions' input paths, as the plan asks.
+
+3. Release 1.2: the project's own checks
+========================================
+
+The project's own checks of the release run are listed below.
+
+========================================  ========  =====================================================
+Check                                     Verdict   Figure
+========================================  ========  =====================================================
+``check-area-regfile``                    OPEN      55.5% (target 56%), 5,086 um2 of cells and taps over
+                                                    9,167 um2 of core less macros; pending
+``check-area-cluster``                    OPEN      each copy 55.5% (pending); channels 4.956 um
+                                                    (limit 10)
+``check-slvt-cluster``                    PASS      0.9% partition, 2.7% top, 1.2% whole (limit 32%)
+``check-halo-cluster``                    PASS      no cell and no M1 to M4 shape in the 5 um halo
+``check-sensor-ir-cluster``               PASS      0.658% VDD, 0.488% VSS (limit 1%)
+``check-port-buffers-cluster``            PASS      6,476 ``smN_`` ports, each on its pin alone
+``check-clock-levels-cluster-SS``         PASS      worst ``u_regfile2`` -7.9 ps (limit 50), copies
+                                                    1.9 to 7.9 ps ahead of the spine's mean
+``check-clock-levels-cluster-FF``         PASS      worst ``u_regfile2`` -12.1 ps (limit 50), copies
+                                                    9.2 to 12.1 ps ahead of the spine's mean
+``check-floorplan-regfile``               PASS      51.6% placed (target 51.6 +- 3), 8 chains of 730
+                                                    and 731 flops
+``check-floorplan-cluster``               PASS      aspect 1.272, channels 4.956 um, sensor centred
+``scan-regfile``, ``scan-cluster``        PASS      8 and 36 chains, 803 shift cycles
+``reset-x-regfile``, ``reset-x-cluster``  PASS      RTL and netlists, 455 and 2,214 registers with a
+                                                    reset
+``pin-order``                             PASS      1,619 west and 306 east pins (partition), 3,238 on
+                                                    each side and 448 south (top), tables unchanged
+``timing-flat`` func SS                   PASS      setup +101.3, hold +14.8, AXI-to-core -6.6 ps
+``timing-flat`` func FF                   PASS      setup +308.1, hold +5.9, AXI-to-core +3.7 ps;
+                                                    outer-edge input hold +36.2 ps or more
+``timing-flat`` shift SS and FF           PASS      setup +1,094.2 (SS), hold +14.8 (SS) and +5.9 ps (FF)
+``handoff``                               FAIL      views, netlists and abstracts pass, and the top's
+                                                    SDC in mission mode; the partition's SDC in both
+                                                    modes and the top's in shift mode miss the 1 ps
+                                                    tolerance by up to 0.231 ps (below)
+========================================  ========  =====================================================
+
+``make handoff`` fails (exit 1) on three of the four hand-off SDC checks.
+For the partition, each mode's plain
+SDC gives the flow SDC's worst setup and hold over all paths and worst hold
+from the inputs and to the outputs, but its setup from the inputs and to
+the outputs differs by +1.176 and -1.176 ps at SS (func: 177.033 against
+175.857 ps from the inputs), over the check's 1 ps; in shift mode the
+setup over all paths too (+1.176 ps: 8,649.354 against 8,648.178 ps). The
+port budgets count from the register nearest the mean clock arrival: the
+hand-off SDC, written in a layout session of the routed database, names
+``u_crossbar_high.ex_opa[28]``, and the flow SDC read in the check's own
+session on the hand-off netlist picks ``u_crossbar_high.ex_opb[132]``
+(read by a probe of that session), and the slacks of the port paths move
+with that choice. The top's plain SDC of shift mode differs on its setup to
+the outputs (8,711.255 against 8,712.486 ps, -1.231 ps), and that of
+mission mode passes; the top's reference registers were not probed. The check stays as it is and these are listed misses;
+the hand-off SDCs were not changed.
+
+The cells by origin (``make cells-regfile cells-cluster``) are 35,046 in
+the routed partition (2,908 of them taps, 2,706 hold buffers) and 18,585
+at the top (4,645 taps, 1,253 hold buffers).
+
+The flat worst setup is the partition's own path (``u_regfile0``'s
+``beat_warp[0]`` to ``wd_in[46]``), and the flat worst hold at FF the top's
+port ``pix_data[40]``, as at the top's own sign-off.
+
+4. Release 1.2: README figures against the run
+==============================================
+
+Every figure of the README's targets table was compared with this run. The
+figures below differed from release 1.1's README and were corrected from
+the run; the others (outlines, channel, utilization, bench cycles, scan
+chains, drops, coverage, mutants, pin tables) were equal.
+
+==================================  ================================  ================================
+Figure                              Release 1.1                       Release 1.2 run
+==================================  ================================  ================================
+partition setup / hold              +18.0 / +6.6 ps                   +101.3 / +6.5 ps
+top setup / hold                    +46.8 / +12.6 ps                  +100.4 / +5.8 ps
+flat setup / hold                   +18.1 / +6.6 ps                   +101.3 / +5.9 ps
+AXI-to-core skew, flat              -1.2 (FF), -6.3 (SS) ps           +3.7 (FF), -6.6 (SS) ps
+clock levels                        -15.1 to +5.4 (SS), -18.0 to      -7.9 to -1.9 (SS), -12.1 to
+                                    -10.3 ps (FF)                     -9.2 ps (FF)
+clock lead at FF                    within 8.7 ps of 19 ps            within 9.8 ps of 19 ps
+cells as placed                     143,154 (32,137 and 14,606)       142,492 (32,138 and 13,940)
+cells at synthesis                  104,946 (23,942 and 9,178)        104,923 (23,942 and 9,155)
+SLVT share                          0.9%, 4.3%, 1.3%                  0.9%, 2.7%, 1.2%
+workload power, top                 315.2 mW                          315.1 mW
+partition routing                   0 after one route ECO round       0 after five rounds, one a
+                                                                      timing repair
+top routing                         0 after one route ECO round       0 after the detailed route
+==================================  ================================  ================================
+
+The top's own layout was made again from the new partition's views, so its
+cells, clock levels and hold moved with it.
+
+5. Release 1.2: what changed against release 1.1
+================================================
+
+- The partition's route ECO stage (``runs/regfile_route_eco.rst``): after
+  its fault rounds it repairs timing and limits on extracted wires, and it
+  stops the flow on faults or electrical violators left. Setup at SS rose
+  from +18.0 to +101.3 ps; hold, DRC, LVS, the drop and the pins stayed as
+  they were.
+- The top: ``slack`` passes, so its whole run is open on its two ``tool:``
+  items alone; its worst setup rose from +46.8 to +100.4 ps, and its worst
+  hold fell from +12.6 to +5.8 ps, on a port of its own.
+- ``make handoff`` fails on the hand-off SDC of the partition in both modes
+  and of the top in shift mode (up to 1.231 ps against a tolerance of 1
+  ps, section 3), where release 1.1 passed.
+- The ``--release`` runs ran one after the other and never beside a run of
+  the other level, so the top's ``levels`` and ``record`` items judged the
+  finished partition and the figures of this run.
+
+6. Release 1.2: pictures
+========================
+
+The routed partition and top of this run (``make
+runs/pictures/regfile_routed.png`` and ``make final-cluster``).
+
+.. image:: pictures/regfile_routed.png
+   :width: 600
+
+.. image:: pictures/cluster_routed.png
+   :width: 600
+
+7. Open after release 1.2
+=========================
+
+- Partition utilization: 55.5% against 56% (pending, unchanged attempts).
+- Top ``parasitics`` and ``electrical:port_buffers``: ``tool:`` items, tried
+  again with ``signoff`` 1.6d with the same result.
+- The clock lead is kept within 9.8 ps at FF by the clock-level check.
+- The route ECO stage does not guard the top's share of a partition input
+  path (``runs/regfile_route_eco.rst``, section 5), and its fault rounds do
+  not repeat from run to run.
+- ``make handoff``: the partition's hand-off SDC in both modes and the top's
+  in shift mode miss the check's 1 ps by up to 0.231 ps on port paths at
+  SS; for the partition the session that writes it and the check's
+  session pick different reference registers (section 3), and the top's
+  case was not probed. All passed in release 1.1.
+- 944 of the 2,120 bank macro inputs have more than 0.227 ns of slew at SS
+  on sign-off's extraction, beyond the macro's input tables (worst 0.714
+  ns, ``u_bank1.u_ram_low`` ``wd_in[63]``; ``make
+  report-macro-slew-regfile`` on this run's sign-off outputs, after the
+  run); not repaired.
+
+8. After the release 1.2 run
+============================
+
+Commit ``2e20976`` moves the route ECO stage's readings of router reports
+and its verdict into ``flow/regfile/route_eco_checks.tcl``, counts every
+router violation in the verdict, supplies included, and adds their bad
+cases to ``make test``. The release's last router report had no
+violation. A build from that commit reruns the partition from its route
+ECO stage.
+
+
+9. Release 1.1: run
 ===================
 
 Release 1.1 is commit ``0b921f7``. The run started at 16:56 from a clean
@@ -46,8 +323,8 @@ The run changed only generated files of the clone: ``runs/signoff.csv``,
 the pin tables in ``doc/pins/`` and the two pictures, which are committed
 from it. Setup figures are at SS and hold figures at FF, in ps.
 
-2. Release 1.1: verdicts
-========================
+10. Release 1.1: verdicts
+=========================
 
 The verdicts as printed are listed below.
 
@@ -87,8 +364,7 @@ minimum period that the partition's timing view gives its clock pin:
     FAIL  slack  35 of 36 items passed
           fail min_period/func/SS: -0.011507 ns (at least 0), u_regfile0/core_clk; 4 of 4 endpoints miss
 
-The partition's own worst setup path at SS is met by 18.0 ps (section 2,
-below), and the top's derates on the view take the rest. The ``tool:``
+The partition's own worst setup path at SS is met by 18.0 ps (below), and the top's derates on the view take the rest. The ``tool:``
 items print as before:
 
 ::
@@ -132,8 +408,8 @@ earlier layouts of this record had about 98 ps. The route ECO stage repairs
 slew before its fault rounds and not after them, so a net that a round
 lengthens is left as it is; that is a weakness of the stage.
 
-3. Release 1.1: the project's own checks
-========================================
+11. Release 1.1: the project's own checks
+=========================================
 
 The project's own checks of the release run are listed below.
 
@@ -173,8 +449,8 @@ the routed partition (2,908 of them taps, 2,706 hold buffers) and 19,251
 at the top (4,645 taps, 1,654 hold buffers).
 
 
-4. Release 1.1: README figures against the run
-==============================================
+12. Release 1.1: README figures against the run
+===============================================
 
 Every figure of the README's targets table was compared with this run. The
 figures below differed from release 1.0's README and were corrected from
@@ -204,20 +480,14 @@ top routing                         0 router faults                   0 after on
 The top's drop (1.67% and 1.62%) and the sensor's (0.66% and 0.49%) are
 equal to release 1.0's.
 
-5. Release 1.1: pictures
-========================
-
-The routed partition and top of this run (``make
-runs/pictures/regfile_routed.png runs/pictures/cluster_routed.png``).
-
-.. image:: pictures/regfile_routed.png
-   :width: 600
-
-.. image:: pictures/cluster_routed.png
-   :width: 600
-
-6. Open after release 1.1
+13. Release 1.1: pictures
 =========================
+
+The pictures in ``runs/pictures/`` were made again by the release 1.2 run
+(section 6), and release 1.1's are in the history of commit ``96471e0``.
+
+14. Open after release 1.1
+==========================
 
 - Partition utilization: 55.5% against 56% (pending, unchanged attempts).
 - Top ``parasitics`` and ``electrical:port_buffers``: ``tool:`` items, tried
@@ -236,8 +506,8 @@ runs/pictures/regfile_routed.png runs/pictures/cluster_routed.png``).
   finished partition.
 
 
-7. Release 1.0: run
-===================
+15. Release 1.0: run
+====================
 
 Release 1.0 is commit ``ec7805b``. The run started from a clean clone of
 that commit with an empty ``build/`` on a machine of 15 cores and 47 GB,
@@ -269,8 +539,8 @@ printed its ``lock`` check as not applicable; the lock was placed beside it
 before the top's run, whose ``lock`` check passed, and both ``--release``
 runs compared it. Setup figures are at SS and hold figures at FF, in ps.
 
-8. Release 1.0: verdicts
-========================
+16. Release 1.0: verdicts
+=========================
 
 Each verdict line is given as the run printed it.
 
@@ -325,8 +595,8 @@ mutants caught (all / control)    90% / 90%             93.3% / 95%
 gate-level runs                   24 of 24              24 of 24
 ================================  ====================  ====================
 
-9. Release 1.0: the project's own checks
-========================================
+17. Release 1.0: the project's own checks
+=========================================
 
 ========================================  ========  =====================================================
 Check                                     Verdict   Figure
@@ -374,7 +644,7 @@ Copy            Input setup   Input hold    Output setup  Output hold
 ``u_regfile3``  138.5         15.6          176.4         146.1
 ==============  ============  ============  ============  ============
 
-10. Release 1.0: README figures against the run
+18. Release 1.0: README figures against the run
 ===============================================
 
 Every figure of the README's targets table was compared with this run. The
@@ -402,13 +672,13 @@ top drop                            1.87% / 1.63%                     1.67% / 1.
 sensor drop                         0.61% / 0.48%                     0.66% / 0.49%
 ==================================  ================================  ================================
 
-11. Release 1.0: pictures
+19. Release 1.0: pictures
 =========================
 
 The pictures in ``runs/pictures/`` were made again by the release 1.1 run
-(section 5), and release 1.0's are in the history of commit ``b132b38``.
+(section 13), and release 1.0's are in the history of commit ``b132b38``.
 
-12. After the release 1.0 run
+20. After the release 1.0 run
 =============================
 
 While the release ran, one more partition layout was made from the
