@@ -280,7 +280,9 @@ and its verdict into ``flow/regfile/route_eco_checks.tcl``, counts every
 router violation in the verdict, supplies included, and adds their bad
 cases to ``make test``. The release's last router report had no
 violation. A build from that commit reruns the partition from its route
-ECO stage.
+ECO stage. Commit ``03fff9b`` adds ``make report-macro-slew-regfile``,
+whose figures on this run's sign-off outputs (944 of 2,120 bank inputs
+over 0.227 ns at SS) stand in section 7.
 
 
 9. Release 1.1: run
