@@ -32,8 +32,8 @@ carried 70 fF and had 0.58 ns of slew at the pin.
 
 The net had no fault of its own: neither the detailed route's report nor
 the report that the stage's fault round worked on names it. That round took
-the 60 nets at 55 faults, 40 of them in the west pin channel (x 40 to
-50 um) on M4 to M6, among them an M6 short between ``_10930_`` and
+the 60 nets at 55 faults, 36 of them in the west pin channel (x 40 to
+50 um), 32 of those on M4 to M6 and their vias, among them an M6 short between ``_10930_`` and
 ``_11056_`` at (51.35, 12.03) um, 7.3 um from ``wd_in[165]``. The router
 rips up and reroutes sound nets in the region of a fault, and the
 incremental global route of those 60 nets left an overflow of 25 and
@@ -50,8 +50,9 @@ setup at +14.9 ps at SS before the stage began (+44.4 ps at sign-off on that
 path). The release 1.1 stage then repaired only the one slew violator
 before its fault round, and nothing after it.
 
-The faults themselves sit where each of the 265 input pins of a west bank is reached from M5 and M6 over the macro's
-edge, next to the 8 um channel between the pair. Avoiding them at that
+The faults themselves sit where each of the 265 input pins of a west bank
+is reached from M5 and M6 over the macro's edge, next to the 8 um channel
+between the pair. Avoiding them at that
 cause would take a wider channel or fewer pins on an edge; the outline is
 held to the 56% target and the RTL and macros are frozen, so the stage
 mends the faults and now repairs what that costs.

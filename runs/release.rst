@@ -28,7 +28,7 @@ routed database, one make run at a time:
 
 - ``make build/hwd_regfile/results/final.odb
   build/hwd_regfile/results/final.gds`` (21:04 to 21:35): the route ECO
-  stage (section 2 of ``runs/regfile_route_eco.rst`` gives its rounds) and
+  stage (section 4 of ``runs/regfile_route_eco.rst`` gives its rounds) and
   the partition's final stages.
 - ``make signoff SIGNOFF_FLAGS=--record`` (21:35 to 22:41): the
   partition's whole sign-off, its views one corner a session, the top's
@@ -49,9 +49,10 @@ routed database, one make run at a time:
   and ``make pin-order runs/pictures/regfile_routed.png`` (to 23:15); then
   ``make handoff`` (23:17 to 00:12), beside the ``--release`` runs.
 
-The run changed only generated files of the clone: ``runs/signoff.csv``,
-the pin tables in ``doc/pins/`` and the two pictures, which are committed
-from it. Setup figures are at SS and hold figures at FF, in ps.
+The run changed only generated files of the clone: ``runs/signoff.csv``
+and the two pictures, which are committed from it; the pin tables in
+``doc/pins/`` came out unchanged. Setup figures are at SS and hold figures
+at FF, in ps.
 
 2. Release 1.2: verdicts
 ========================
@@ -77,7 +78,7 @@ Run                                     Last line
 The partition is signed off, with its setup margin restored: +101.3 ps at
 SS, from +18.0 ps in release 1.1. Its worst setup path runs from
 ``u_launch.beat_warp[0]`` to ``u_bank1.u_ram_low`` ``wd_in[46]``, and its
-static drop is as in release 1.1:
+static drop has the values of release 1.1:
 
 ::
 
@@ -94,6 +95,7 @@ The top's whole run is open on its two ``tool:`` items alone, as printed:
 Its ``slack`` item, which failed in release 1.1 on the partition view's
 minimum period, passes with all 36 items, and ``levels`` finds the
 partition's whole run PASS.
+
 The top's ``--release`` run allows nothing open, so its two ``tool:``
 items fail there, and they alone: it ran once the partition's
 ``--release`` run had ended, with no other sign-off run beside it, and
@@ -167,12 +169,12 @@ Check                                     Verdict   Figure
 ========================================  ========  =====================================================
 
 ``make handoff`` fails (exit 1) on three of the four hand-off SDC checks.
-For the partition, each mode's plain
-SDC gives the flow SDC's worst setup and hold over all paths and worst hold
-from the inputs and to the outputs, but its setup from the inputs and to
-the outputs differs by +1.176 and -1.176 ps at SS (func: 177.033 against
-175.857 ps from the inputs), over the check's 1 ps; in shift mode the
-setup over all paths too (+1.176 ps: 8,649.354 against 8,648.178 ps). The
+For the partition, each mode's plain SDC gives the flow SDC's worst hold
+in every group within 0.07 ps, and in mission mode its worst setup over
+all paths, but its setup from the inputs and to the outputs differs by
++1.176 and -1.176 ps at SS (mission mode: 177.033 against 175.857 ps from
+the inputs), over the check's 1 ps; in shift mode the setup over all paths
+differs too (+1.176 ps: 8,649.354 against 8,648.178 ps). The
 port budgets count from the register nearest the mean clock arrival: the
 hand-off SDC, written in a layout session of the routed database, names
 ``u_crossbar_high.ex_opa[28]``, and the flow SDC read in the check's own
@@ -227,8 +229,8 @@ cells, clock levels and hold moved with it.
 - The partition's route ECO stage (``runs/regfile_route_eco.rst``): after
   its fault rounds it repairs timing and limits on extracted wires, and it
   stops the flow on faults or electrical violators left. Setup at SS rose
-  from +18.0 to +101.3 ps; hold, DRC, LVS, the drop and the pins stayed as
-  they were.
+  from +18.0 to +101.3 ps; hold (+6.6 to +6.5 ps), DRC, LVS, the drop and
+  the pins stayed as they were.
 - The top: ``slack`` passes, so its whole run is open on its two ``tool:``
   items alone; its worst setup rose from +46.8 to +100.4 ps, and its worst
   hold fell from +12.6 to +5.8 ps, on a port of its own.
