@@ -47,13 +47,14 @@ west pin channel, with 60.3% of the routing resources used.
    M4              296010        202300           68.34%             1 /  0 /  7
    M6              548822        389241           70.92%             0 /  0 /  0
    Total          2201444       1327999           60.32%             1 /  0 /  7
-   [INFO GRT-9011] Tightest area (38.8, 30.8) (41.0, 33.1) um: 152% of what detailed
-         routing can fill; 70.9% of the die is above 100%.
    wns max -94.3
    tns max -835.9
 
 .. image:: pictures/regfile_groute_trial.png
    :width: 600
+
+The router named its tightest area at (38.8, 30.8) to (41.0, 33.1) um, at
+152% of what detailed routing can fill, with 70.9% of the die above 100%.
 
 The worst path on global routes runs from ``u_wb_queue.entry_valid[0]``
 through 12 gates to ``wd_in[94]`` of ``u_bank1.u_ram_low``. Its last gate, a

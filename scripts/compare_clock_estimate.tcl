@@ -1,7 +1,7 @@
 # ==========================================================================
 # compare_clock_estimate.tcl  Clock arrivals, estimated against extracted
 # ==========================================================================
-# Usage: laypnr or openroad, with the cluster flow's environment, and
+# Usage: the router or openroad, with the cluster flow's environment, and
 # SOURCE (estimate or extracted), STAGE (a saved stage with global routes,
 # such as 8_groute), ROUTED (the routed stage, such as final) and
 # optionally WIRE_RC (a Tcl file of set_layer_rc and set_wire_rc lines read
