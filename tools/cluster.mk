@@ -29,7 +29,8 @@ CLUSTER_RTL       := rtl/common/hwd_clock_gate.sv rtl/common/hwd_ram_1r1w_128x64
                      rtl/common/hwd_reset_sync.sv rtl/common/hwd_sync.sv \
                      $(filter-out rtl/ctrl/droop_thermal_sensor.sv,$(sort $(wildcard rtl/ctrl/*.sv))) \
                      $(sort $(wildcard rtl/spine/*.sv)) rtl/hwd_cluster.sv
-CLUSTER_SDC       := sdc/hwd_cluster.func.sdc sdc/hwd_cluster.shift.sdc sdc/hwd_cluster.common.sdc
+CLUSTER_SDC       := sdc/hwd_cluster.func.sdc sdc/hwd_cluster.shift.sdc sdc/hwd_cluster.common.sdc \
+                     sdc/hwd_clock_reference.tcl
 CLUSTER_FLOW      := flow/cluster/settings.tcl flow/cluster/views.tcl
 CLUSTER_SENSOR    := views/droop_thermal_sensor.lef views/droop_thermal_sensor_ss.lib
 CLUSTER_PLACED    := $(CLUSTER_PARTITION)/results/6_detail.odb
