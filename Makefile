@@ -31,7 +31,7 @@ REGFILE           := build/hwd_regfile
 COLLECTOR_ENTRIES ?= 1
 REGFILE_RTL       := $(sort $(wildcard rtl/regfile/*.sv)) \
                      rtl/common/hwd_clock_gate.sv rtl/common/hwd_ram_sp_64x256.sv
-REGFILE_SDC       := sdc/hwd_regfile.func.sdc sdc/hwd_regfile.common.sdc
+REGFILE_SDC       := sdc/hwd_regfile.func.sdc sdc/hwd_regfile.common.sdc sdc/hwd_clock_reference.tcl
 REGFILE_FLOW      := flow/regfile/settings.tcl flow/regfile/views.tcl
 REGFILE_NETLIST   := $(REGFILE)/synth/hwd_regfile.v
 REGFILE_CORNERS   := flow/regfile/settings.tcl flow/regfile/corners.tcl
@@ -96,7 +96,8 @@ $(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_eco.odb $(REGFILE_SDC) $(REGFI
 $(REGFILE)/stamps/gds.sha: $(REGFILE)/results/final.def flow/regfile/merge_gds.py FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/views.sha: $(REGFILE)/results/final.odb $(REGFILE_VIEWS)/sdc/hwd_regfile.func.sdc \
-                             $(REGFILE_VIEWS)/sdc/hwd_regfile.common.sdc $(REGFILE_CORNERS) flow/regfile/abstract.tcl FORCE
+                             $(REGFILE_VIEWS)/sdc/hwd_regfile.common.sdc sdc/hwd_clock_reference.tcl $(REGFILE_CORNERS) \
+                             $(REGFILE)/results/clock_reference.tcl flow/regfile/abstract.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/routed_picture.sha: $(REGFILE)/results/final.def flow/regfile/routed_picture.tcl \
                                       flow/regfile/routed_picture_view.tcl FORCE
@@ -326,7 +327,7 @@ check-floorplan-cluster-bad-case: tests/cases/check_floorplan_cluster_bad_partit
 TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-regfile,ci-cluster \
                 check-layout-bad-cases scan-bad-case reset-x-bad-case timing-flat-bad-case \
                 handoff-sdc-bad-case abstract-lef-bad-case pin-order-bad-case route-checks-bad-case \
-                route-eco-bad-case
+                route-eco-bad-case clock-reference-bad-case
 
 # The partition's route ECO stage reads router reports and judges its end
 # in flow/regfile/route_eco_checks.tcl; made-up reports and figures must
@@ -334,6 +335,13 @@ TEST_TARGETS := bench-regfile bench-cluster mutants-regfile mutants-cluster ci-r
 .PHONY: route-eco-bad-case
 route-eco-bad-case:
 	tclsh scripts/route_eco_bad_case.tcl
+
+# The port budgets' reference register comes from a file that the clock
+# tree stage writes (sdc/hwd_clock_reference.tcl); made-up files that are
+# missing, incomplete or name no pin of the design must stop the reading.
+.PHONY: clock-reference-bad-case
+clock-reference-bad-case:
+	tclsh scripts/clock_reference_bad_case.tcl
 
 # CI has no routed partition, so the top is placed on the partition's
 # placed views.

@@ -63,6 +63,7 @@ $(REGFILE_HANDOFF)/hwd_regfile.lef: $(REGFILE_VIEWS)/hwd_regfile.lef $(REGFILE)/
 # The flow's constraints of each mode, read in a layout session on the
 # extracted layout and written back with every value resolved.
 $(REGFILE)/stamps/handoff_sdc_%.sha: $(REGFILE)/results/final.odb sdc/hwd_regfile.%.sdc sdc/hwd_regfile.common.sdc \
+                                     sdc/hwd_clock_reference.tcl $(REGFILE)/results/clock_reference.tcl \
                                      $(REGFILE_VIEWS)/hwd_regfile_SS.spef $(REGFILE_VIEWS)/hwd_regfile_FF.spef \
                                      $(REGFILE_CORNERS) flow/regfile/handoff_sdc.tcl FORCE
 	$(call write_stamp)
@@ -86,6 +87,7 @@ $(CLUSTER_OWN_VIEWS)/sdc/%.sdc: sdc/%.sdc
 
 $(CLUSTER)/stamps/abstract.sha: $(CLUSTER)/results/final.odb $(CLUSTER_OWN_VIEWS)/sdc/hwd_cluster.func.sdc \
                                 $(CLUSTER_OWN_VIEWS)/sdc/hwd_cluster.common.sdc $(CLUSTER_CORNERS) \
+                                sdc/hwd_clock_reference.tcl $(CLUSTER)/results/clock_reference.tcl \
                                 $(CLUSTER_VIEWS)/hwd_regfile_tt.lib views/droop_thermal_sensor_tt.lib \
                                 flow/cluster/abstract.tcl FORCE
 	$(call write_stamp)
@@ -131,6 +133,7 @@ $(CLUSTER_HANDOFF_NETLISTS): $(CLUSTER_HANDOFF)/hwd_cluster.f ;
 # Constraints
 # --------------------------------------------------------------------------
 $(CLUSTER)/stamps/handoff_sdc_%.sha: $(CLUSTER)/results/final.odb sdc/hwd_cluster.%.sdc sdc/hwd_cluster.common.sdc \
+                                     sdc/hwd_clock_reference.tcl $(CLUSTER)/results/clock_reference.tcl \
                                      $(CLUSTER_OWN_VIEWS)/hwd_cluster_SS.spef $(CLUSTER_OWN_VIEWS)/hwd_cluster_FF.spef \
                                      $(CLUSTER_CORNERS) flow/cluster/handoff_sdc.tcl FORCE
 	$(call write_stamp)

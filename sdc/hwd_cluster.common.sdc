@@ -24,9 +24,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # --------------------------------------------------------------------------
 # core_clk ports
 # --------------------------------------------------------------------------
+# The register nearest the mean arrival is picked once, by the clock tree
+# stage, and read from its file by every later session
+# (sdc/hwd_clock_reference.tcl), so that the budgets count from the same
+# register wherever the constraints are read.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival core_clk]
-set axi_clock  [at_mean_arrival axi_clk]
+source sdc/hwd_clock_reference.tcl
+set reference_file build/hwd_cluster/results/clock_reference.tcl
+set core_clock [fixed_reference [at_mean_arrival core_clk] $reference_file]
+set axi_clock  [fixed_reference [at_mean_arrival axi_clk] $reference_file]
 
 # West and east edges: sequencer and execution lanes of each multiprocessor.
 set edge_inputs  [get_ports -filter "direction == input"  {sm0_* sm1_* sm2_* sm3_*}]
@@ -75,7 +81,7 @@ set_output_delay {*}$axi_clock -min 0    $axi_outputs
 # --------------------------------------------------------------------------
 # Chain 32 runs through the reference domain's flops only, so its ports
 # are timed against that clock and no scan path joins it to the others.
-set sensor_clock [at_mean_arrival sns_ref_clk]
+set sensor_clock [fixed_reference [at_mean_arrival sns_ref_clk] $reference_file]
 set_input_delay  {*}$sensor_clock -max 200 [get_ports {scan_in[32]}]
 set_input_delay  {*}$sensor_clock -min 0   [get_ports {scan_in[32]}]
 set_output_delay {*}$sensor_clock -max 200 [get_ports {scan_out[32]}]

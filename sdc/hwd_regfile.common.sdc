@@ -59,8 +59,13 @@ set outer_outputs [get_ports -filter "direction == output" {seq_* ex_* wb_*}]
 set inner_inputs  [get_ports {lnch_valid lnch_type lnch_warp* lnch_beat* lnch_mask* lnch_data* rel_ready rst_n scan_en test_mode scan_in*}]
 set inner_outputs [get_ports {lnch_ready rel_valid rel_warp* scan_out*}]
 
+# The register nearest the mean arrival is picked once, by the clock tree
+# stage, and read from its file by every later session
+# (sdc/hwd_clock_reference.tcl), so that the budgets count from the same
+# register wherever the constraints are read.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival core_clk]
+source sdc/hwd_clock_reference.tcl
+set core_clock [fixed_reference [at_mean_arrival core_clk] build/hwd_regfile/results/clock_reference.tcl]
 
 set_input_delay  {*}$core_clock -max $outer_in_ps  $outer_inputs
 set_input_delay  {*}$core_clock -min $outer_in_hold_ps  $outer_inputs

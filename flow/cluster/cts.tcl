@@ -277,8 +277,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The port budgets count from the mean register arrival, so the SDC is
-# read again once the trees stand and before any repair.
+# The port budgets count from the register nearest the mean arrival of
+# each clock. It is picked once, here, on the built trees with estimated
+# wires, and written to the reference file that every later session reads
+# (sdc/hwd_clock_reference.tcl). The SDC is then read again, before any
+# repair.
+estimate_parasitics -placement
+write_clock_reference $results_dir/clock_reference.tcl {core_clk axi_clk sns_ref_clk} flow/cluster/cts.tcl
 prepare_timing
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -130,9 +130,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 
-# The port budgets count from the mean register arrival, so the SDC is
-# read again once the tree stands and before any repair.
+# The port budgets count from the register nearest the mean arrival. It is
+# picked once, here, on the built tree with estimated wires, and written to
+# the reference file that every later session reads
+# (sdc/hwd_clock_reference.tcl). The SDC is then read again, before any
+# repair.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_clock_reference $results_dir/clock_reference.tcl core_clk flow/regfile/cts.tcl
 prepare_timing
 estimate_parasitics -placement
 report_clock_skew -digits 1
