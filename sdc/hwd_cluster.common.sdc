@@ -22,6 +22,19 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # --------------------------------------------------------------------------
+# Slew limit of the macros
+# --------------------------------------------------------------------------
+# The fakeregfile_128x64 Liberty view of the attribute buffers
+# characterizes its inputs up to 0.227 ns (default_max_transition and the
+# last index of its tables), and the timer applies no library default to a
+# macro's input pins. An SDC limit names clocks, ports or the design, not
+# pins; the narrowest that reaches every macro input is the clock that times
+# them, so core_clk's data and clock pins are held to 227 ps. That costs the
+# standard cells the 93 ps between their own 320 ps limit and this one, on
+# every core_clk pin, the partitions' inputs among them.
+set_max_transition 227 [get_clocks core_clk]
+
+# --------------------------------------------------------------------------
 # core_clk ports
 # --------------------------------------------------------------------------
 # The register nearest the mean arrival is picked once, by the clock tree

@@ -8,8 +8,19 @@ set ::clock_tree_built 1
 open_stage 7_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -verbose -congestion_iterations $route_iterations \
+
+# With the macros' 227 ps slew limit on core_clk, the repairs of the
+# placement stage buffer the nets into the west banks, and the first route
+# of this stage ended with 4 overflowed gcell edges at the macro edges
+# beside the west pin channel (100 rounds of rip-up; 13 with the channels
+# closed to cells, 7 with the nets' last buffers held to the band's edge).
+# The repairs below then move buffers and cells, and the incremental route
+# at the end of the stage, which routes their nets again around the
+# congestion, ended with none. So the first route may end congested, and
+# the incremental one may not: it stops the stage on overflow.
+global_route -verbose -congestion_iterations $route_iterations -allow_congestion \
              -congestion_report_file $reports_dir/route_congestion.rpt
+grt::set_allow_congestion 0
 
 # --------------------------------------------------------------------------
 # Repair
@@ -19,11 +30,16 @@ report_stage groute_before
 
 # Sign-off's extraction read slews up to 21% above the global routes'
 # estimate (0.388 ns against 0.32 on a 70 um wire at SS), so the design
-# rules keep 20% of each slew limit in hand.
+# rules keep 20% of each slew limit in hand. The constraints' 227 ps limit
+# on core_clk is already tighter than the cells' 320 ps less that margin,
+# and takes none here (-spare_tight_limits): with it, the repairs aimed at
+# 182 ps and left setup at +41 ps, against +59 ps without it (both with
+# the test inputs free; +90 ps in the functional mode). The route ECO
+# stage repairs slew on the extracted wires with its own margin.
 set slew_margin_pct 20
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct
+repair_design -slew_margin $slew_margin_pct -spare_tight_limits
 repair_timing -setup -setup_margin $setup_margin_ps
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
@@ -32,7 +48,7 @@ set_dont_use $hold_delay_cells
 # Delay cells are weak, and some of them drove long wires past the slew
 # limit, so the design rules are repaired once more behind hold repair.
 # That takes a few ps of hold back, which plain buffers then restore.
-repair_design -slew_margin $slew_margin_pct
+repair_design -slew_margin $slew_margin_pct -spare_tight_limits
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_route -end_incremental
