@@ -37,7 +37,11 @@ foreach inst $macros {
     for {set level 0} {$level < $macro_clock_levels} {incr level} {
         set driver [[$tap_net getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]]} break
-        set tap_net [[$driver findITerm A] getNet]
+        # The walk stays below the port's net, which no cell drives: a
+        # shallower branch of the tree gives fewer levels.
+        set upper [[$driver findITerm A] getNet]
+        if {[$upper getFirstOutput] eq "NULL"} break
+        set tap_net $upper
     }
     $pin disconnect
     set name [$inst getName]_clock
@@ -100,8 +104,10 @@ foreach inst $macros {
     $buffer setLocation $x [$row_box yMin]
     $buffer setPlacementStatus FIRM
 
-    # Leaf buffers that now drive nothing
+    # Leaf buffers that now drive nothing. A net that the port drives has no
+    # output pin of a cell, and stays.
     while {$leaf_net ne $tap_net && [llength [$leaf_net getITerms]] == 1} {
+        if {[$leaf_net getFirstOutput] eq "NULL"} break
         set driver [[$leaf_net getFirstOutput] getInst]
         set upper [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
