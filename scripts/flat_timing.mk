@@ -162,14 +162,37 @@ timing-flat-bad-case-pending:
 	@grep -Eq '^hold .* OPEN$$' $(FLAT_DIR)/bad_case/func_SS.rpt || { echo "a listed miss did not read OPEN"; exit 1; }
 
 # --------------------------------------------------------------------------
-# Slew at the bank macros' inputs (a report, not a check)
+# Slew at the macros' inputs (a report; sign-off's electrical is the check)
 # --------------------------------------------------------------------------
-.PHONY: report-macro-slew-regfile
+# The target sets MS_* (see scripts/macro_slew.tcl); $(1) is the report.
+run_macro_slew = \
+	MS_TOP=$(MS_TOP) MS_LIBS="$(MS_LIBS)" MS_MACRO_LIB=$(LIB_DIR)/$(MS_MACRO).lib MS_MACRO=$(MS_MACRO) \
+	MS_NETLIST=$(MS_NETLIST) MS_SPEF=$(MS_SPEF) MS_SDC=$(MS_SDC) MS_REPORT=$(1) \
+	    sta -no_splash -exit scripts/macro_slew.tcl > $(1:.rpt=.log) 2>&1 \
+	    || { tail -20 $(1:.rpt=.log); exit 1; }
+
+.PHONY: report-macro-slew report-macro-slew-regfile report-macro-slew-cluster
+report-macro-slew: report-macro-slew-regfile report-macro-slew-cluster
+
+report-macro-slew-regfile: MS_TOP     = hwd_regfile
+report-macro-slew-regfile: MS_MACRO   = fakeram7_64x256
+report-macro-slew-regfile: MS_LIBS    = $(call flat_libs,SS)
+report-macro-slew-regfile: MS_NETLIST = $(FLAT_PARTITION_NETLIST)
+report-macro-slew-regfile: MS_SPEF    = $(FLAT_PARTITION_SPEF_SS)
+report-macro-slew-regfile: MS_SDC     = sdc/hwd_regfile.func.sdc
 report-macro-slew-regfile: $(call flat_libs,SS)
 	@mkdir -p $(FLAT_DIR)
-	MS_LIBS="$(call flat_libs,SS)" MS_MACRO_LIB=$(LIB_DIR)/fakeram7_64x256.lib MS_MACRO=fakeram7_64x256 \
-	MS_NETLIST=$(FLAT_PARTITION_NETLIST) MS_SPEF=$(FLAT_PARTITION_SPEF_SS) \
-	MS_SDC=sdc/hwd_regfile.func.sdc MS_REPORT=$(FLAT_DIR)/macro_slew.rpt \
-	    sta -no_splash -exit scripts/macro_slew.tcl > $(FLAT_DIR)/macro_slew.log 2>&1 \
-	    || { tail -20 $(FLAT_DIR)/macro_slew.log; exit 1; }
+	$(call run_macro_slew,$(FLAT_DIR)/macro_slew.rpt)
 	@cat $(FLAT_DIR)/macro_slew.rpt
+
+# The top reads the partition by its slow timing view.
+report-macro-slew-cluster: MS_TOP     = hwd_cluster
+report-macro-slew-cluster: MS_MACRO   = fakeregfile_128x64
+report-macro-slew-cluster: MS_LIBS    = $(call flat_libs,SS) $(REGFILE_VIEWS)/hwd_regfile_SS.lib
+report-macro-slew-cluster: MS_NETLIST = $(FLAT_TOP_NETLIST)
+report-macro-slew-cluster: MS_SPEF    = $(FLAT_TOP_SPEF_SS)
+report-macro-slew-cluster: MS_SDC     = sdc/hwd_cluster.func.sdc
+report-macro-slew-cluster: $(call flat_libs,SS)
+	@mkdir -p $(FLAT_DIR)
+	$(call run_macro_slew,$(FLAT_DIR)/macro_slew_cluster.rpt)
+	@cat $(FLAT_DIR)/macro_slew_cluster.rpt

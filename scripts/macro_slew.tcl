@@ -1,21 +1,23 @@
 # ==========================================================================
-# macro_slew.tcl  Slew at the bank macros' inputs against their tables' reach
+# macro_slew.tcl  Slew at the macros' inputs against their tables' reach
 # ==========================================================================
-# Reads the routed partition as sign-off wrote it (netlist and extracted
-# parasitics of the slow corner) and reports, for each input pin of the
-# bank macros, the slew at SS against the macro library's default maximum
-# transition, which is also where its input tables end. The pins have no
-# limit of their own, so this is a report and not a check: it prints the
-# count and the worst pins, and stops only when it cannot read its inputs
-# or finds no macro pin.
+# Reads a routed level as sign-off wrote it (netlist and extracted
+# parasitics of the slow corner) and reports, for each input pin of one
+# macro cell, the slew at SS against the macro library's default maximum
+# transition, which is also where its input tables end. The constraints
+# hold those pins to that limit (set_max_transition on the clock that
+# times them), so sign-off's electrical check judges them; this report
+# gives the count and the worst pins of the one macro, and stops only when
+# it cannot read its inputs or finds no macro pin.
 #
-#   MS_LIBS       Liberty files of the slow corner, cells first
+#   MS_TOP        top cell of the netlist
+#   MS_LIBS       Liberty files of the slow corner: cells, macros, blocks
 #   MS_MACRO_LIB  the macro's Liberty (its default_max_transition)
 #   MS_MACRO      the macro's cell name
 #   MS_NETLIST    routed netlist; MS_SPEF its parasitics; MS_SDC constraints
 #   MS_REPORT     report file
 
-foreach name {MS_LIBS MS_MACRO_LIB MS_MACRO MS_NETLIST MS_SPEF MS_SDC MS_REPORT} {
+foreach name {MS_TOP MS_LIBS MS_MACRO_LIB MS_MACRO MS_NETLIST MS_SPEF MS_SDC MS_REPORT} {
     if {![info exists ::env($name)]} { error "$name is not set" }
 }
 foreach path [concat $::env(MS_LIBS) $::env(MS_NETLIST) $::env(MS_SPEF) $::env(MS_SDC)] {
@@ -34,7 +36,7 @@ set limit_ps [expr {$unit eq "ns" ? $limit * 1000.0 : $limit}]
 
 foreach lib $::env(MS_LIBS) { read_liberty $lib }
 read_verilog $::env(MS_NETLIST)
-link_design hwd_regfile
+link_design $::env(MS_TOP)
 read_sdc $::env(MS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(MS_SPEF)
@@ -51,7 +53,7 @@ foreach cell [get_cells -filter "ref_name == $::env(MS_MACRO)" *] {
 if {$pins == 0} { error "no input pin of $::env(MS_MACRO) found" }
 
 set out [open $::env(MS_REPORT) w]
-puts $out [format "macro inputs over %.0f ps at SS: %d of %d" $limit_ps [llength $rows] $pins]
+puts $out [format "%s inputs over %.0f ps at SS: %d of %d" $::env(MS_MACRO) $limit_ps [llength $rows] $pins]
 foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 19] {
     puts $out [format "    %-44s %6.1f ps" {*}$row]
 }
