@@ -71,8 +71,9 @@ $(REGFILE)/stamps/pdn.sha: $(REGFILE)/results/1_floorplan.odb $(REGFILE_SDC) $(R
 	$(call write_stamp)
 $(REGFILE)/stamps/scan_swap.sha: $(REGFILE)/results/2_pdn.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/scan_swap.tcl FORCE
 	$(call write_stamp)
-$(REGFILE)/stamps/place.sha: $(REGFILE)/results/3_scan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/place.tcl FORCE
-	$(call write_stamp)
+$(REGFILE)/stamps/place.sha: $(REGFILE)/results/3_scan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/place.tcl \
+                            flow/regfile/bank_regions.tcl FORCE
+	$(call write_stamp,REGION_BANKS=$(REGION_BANKS))
 $(REGFILE)/stamps/stitch.sha: $(REGFILE)/results/4_place.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/stitch.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_place.sha: $(REGFILE)/results/5_stitch.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/detail_place.tcl FORCE

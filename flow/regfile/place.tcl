@@ -7,6 +7,7 @@ source flow/regfile/views.tcl
 open_stage 3_scan
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/regfile/bank_regions.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density \
                  -pad_left $place_padding_sites -pad_right $place_padding_sites

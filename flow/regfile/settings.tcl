@@ -121,6 +121,14 @@ proc m6_pair_middles {height} {
 # Placement
 # --------------------------------------------------------------------------
 set place_density        0.62
+# Fence regions for the write drivers of the west pair's banks
+# (bank_regions.tcl): banks, width across the pin channel's mouth, and the
+# density of the driver cells in them, which leaves room for resizing. The
+# layout uses none; the trial that fenced banks 0 and 1 (REGION_BANKS="0 1")
+# is on record in runs/regfile_macro_slew.rst.
+set region_banks         {}
+set region_width_um      40.0
+set region_density       0.50
 # One site of padding each side of a cell gives the pins of dense logic
 # room to be reached. Two sites spread the cells too far.
 set place_padding_sites  1
