@@ -173,6 +173,19 @@ $(REGFILE_VIEWS)/hwd_regfile_%.lib: $(REGFILE)/stamps/views.sha
 
 $(REGFILE_VIEWS)/hwd_regfile.lef: $(REGFILE_VIEWS)/hwd_regfile_SS.lib ;
 
+# The placed partition with the drivers of the west banks' inputs
+# highlighted. DRIVER_DEF names another placed DEF, such as an earlier
+# release's, and DRIVER_PICTURE the picture to write from it.
+DRIVER_DEF     ?= $(REGFILE)/results/6_detail.def
+DRIVER_PICTURE ?= runs/pictures/regfile_write_drivers.png
+.PHONY: driver-picture-regfile
+driver-picture-regfile: $(DRIVER_DEF) flow/regfile/driver_pictures.tcl flow/regfile/driver_pictures_view.tcl
+	@mkdir -p $(REGFILE)/logs $(REGFILE)/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DRIVER_DEF) PICTURE=$(abspath $(REGFILE)/reports/write_drivers.png) \
+	    openroad -threads $(NUM_CORES) -exit flow/regfile/driver_pictures.tcl > $(REGFILE)/logs/driver_picture.log 2>&1 \
+	    || { tail -30 $(REGFILE)/logs/driver_picture.log; exit 1; }
+	convert -resize 900x $(REGFILE)/reports/write_drivers.png $(DRIVER_PICTURE)
+
 runs/pictures/regfile_routed.png: $(REGFILE)/stamps/routed_picture.sha
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(REGFILE)/results REPORTS_DIR=$(abspath $(REGFILE)/reports) \
 	    openroad -threads $(NUM_CORES) -exit flow/regfile/routed_picture.tcl > $(REGFILE)/logs/routed_picture.log 2>&1 \
