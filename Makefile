@@ -259,7 +259,8 @@ check-floorplan-bad-case:
 	@tclsh scripts/check_floorplan.tcl tests/cases/check_floorplan_bad.def > build/check_floorplan_bad.log 2>&1; \
 	status=$$?; cat build/check_floorplan_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL  macro_orientation' build/check_floorplan_bad.log \
-	        || ! grep -q '^FAIL  scan_chains' build/check_floorplan_bad.log; then \
+	        || ! grep -q '^FAIL  scan_chains' build/check_floorplan_bad.log \
+	        || ! grep -q '^FAIL  utilization' build/check_floorplan_bad.log; then \
 	    echo "the floorplan check missed the faults of the bad case"; exit 1; fi; \
 	echo "the floorplan check rejects the bad case"
 
