@@ -186,6 +186,18 @@ driver-picture-regfile: $(DRIVER_DEF) flow/regfile/driver_pictures.tcl flow/regf
 	    || { tail -30 $(REGFILE)/logs/driver_picture.log; exit 1; }
 	convert -resize 900x $(REGFILE)/reports/write_drivers.png $(DRIVER_PICTURE)
 
+# Half-perimeter and driver distance of the nets into the bank macros, on
+# a placed or routed DEF of the partition (HPWL_DEF, the detailed placement
+# by default).
+HPWL_DEF ?= $(REGFILE)/results/6_detail.def
+.PHONY: report-pin-hpwl-regfile
+report-pin-hpwl-regfile: $(HPWL_DEF) scripts/macro_pin_hpwl.tcl
+	@mkdir -p $(REGFILE)/reports
+	HPWL_DEF=$(HPWL_DEF) HPWL_REPORT=$(REGFILE)/reports/macro_pin_hpwl.rpt \
+	    openroad -no_splash -threads $(NUM_CORES) -exit scripts/macro_pin_hpwl.tcl > $(REGFILE)/logs/macro_pin_hpwl.log 2>&1 \
+	    || { tail -20 $(REGFILE)/logs/macro_pin_hpwl.log; exit 1; }
+	@cat $(REGFILE)/reports/macro_pin_hpwl.rpt
+
 runs/pictures/regfile_routed.png: $(REGFILE)/stamps/routed_picture.sha
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(REGFILE)/results REPORTS_DIR=$(abspath $(REGFILE)/reports) \
 	    openroad -threads $(NUM_CORES) -exit flow/regfile/routed_picture.tcl > $(REGFILE)/logs/routed_picture.log 2>&1 \
