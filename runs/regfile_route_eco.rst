@@ -192,3 +192,59 @@ net on a partition input path can take tens of ps from the top while the
 partition's own slack on that path stays above the repair's target (+106.5
 ps in release 1.1's case), and only the top's run or flat timing shows it.
 This weakness of the stage is open.
+
+6. The stage run twice
+======================
+
+Release 1.1's fault round of 60 nets ended with no fault, release 1.2's
+with 443 faulty nets, on detailed routes that were alike. To tell the
+router's own spread from a difference of the stage, the stage was run on
+one database, release 1.2's routed partition (``9_route.odb`` of its
+release build), in three clones side by side, each with ``NUM_CORES`` and
+``ROUTE_CORES`` at 4 (the release runs' count), by the stage's command as
+make gives it:
+
+===========  ==========================  ==============================================  =========================
+Run          Stage                       Rounds                                          Result
+===========  ==========================  ==============================================  =========================
+A            commit ``b7237b5``          repair; 60 routed again; 443 mended in place;   setup +74.7 ps (flow),
+             (release 1.2's, with        42 routed again; router's repair                hold +6.6 ps, 0 faults
+             the checks of ``2e20976``)
+B            the same                    the same, line for line                         the same
+C            release 1.1's (``0b921f7``)  slew repair; 60 nets routed again; 0 faults     0 faults, no repair
+===========  ==========================  ==============================================  =========================
+
+A and B wrote the same log, apart from run times, and byte-identical
+databases and DEF (``9_eco.def`` md5 ``794a5d6f7792d50579bf76f77d28c025``),
+and their rounds equal those of the release 1.2 run (section 4). The stage
+and the router repeat at a fixed thread count. C, release 1.1's stage on
+the same database, ended its 60-net round with no fault, as release 1.1
+did: the difference between the releases is the stage, not the router's
+spread. The two stages' first rounds differ in three steps: release 1.1's
+extracts the wires and reads the slew violators again between the slew
+repair's route and the 60-net round; release 1.2's reads setup at the slow
+corner and hold at the fast one before the slew repair; and release 1.2's
+reads every net's routed length around each round.
+
+A fourth run, D, took the stage of A and added release 1.1's extraction
+between the design repair round's route and the first fault round, and
+nothing else:
+
+===========  ==============================================================  ==============================
+Run          Rounds                                                          Result
+===========  ==============================================================  ==============================
+D            repair; extraction; 60 nets routed again: no fault, setup       setup +77.6 ps (flow), hold
+             -11.3 ps; router's repair                                       +6.6 ps, 0 faults, 3 rounds
+===========  ==============================================================  ==============================
+
+The extraction is the step: with it, the same 60-net round ends with no
+fault, as in release 1.1, and without it with 443 faulty nets. Extraction
+changes no wire; which of the router's inputs it changes (the database's
+parasitic records of the nets, or the state of the incremental routes) was
+not traced. The stage now extracts after its design repair round, as
+release 1.1's did; on this database that gives three rounds in place of
+five and +77.6 ps in place of +74.7 ps.
+
+The figures above come from a rebuild at 4 threads; a build at another
+thread count routes differently, and the release 1.3 run, at 8 threads
+(``runs/release.rst``), has its own rounds.

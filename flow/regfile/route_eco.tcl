@@ -165,6 +165,11 @@ if {[dict get $first slew] + [dict get $first cap] > 0} {
     set report $reports_dir/route_eco_$rounds.rpt
     route_changes $report
     report_growth "round $rounds" $lengths
+    # The wires are extracted before the first fault round, as release
+    # 1.1's stage did. On release 1.2's routed partition the same 60-net
+    # fault round then ended with no fault, and without this extraction
+    # with 443 faulty nets (runs/regfile_route_eco.rst, section 6).
+    extract
 }
 
 while {1} {
