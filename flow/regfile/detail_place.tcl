@@ -18,7 +18,9 @@ detailed_placement
 # channels, so timing is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
+source flow/regfile/pin_drivers.tcl
 detailed_placement
+drop_pin_driver_regions
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

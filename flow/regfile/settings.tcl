@@ -121,6 +121,9 @@ proc m6_pair_middles {height} {
 # Placement
 # --------------------------------------------------------------------------
 set place_density        0.62
+# Rows of the strips that hold the last drivers of the west banks' inputs
+# (pin_drivers.tcl); none in the layout, 8 in the trial on record.
+set pin_driver_rows      0
 # Fence regions for the write drivers of the west pair's banks
 # (bank_regions.tcl): banks, width across the pin channel's mouth, and the
 # density of the driver cells in them, which leaves room for resizing. The
