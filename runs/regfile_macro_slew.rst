@@ -1,0 +1,252 @@
+.. ==========================================================================
+.. regfile_macro_slew.rst  Macro inputs within their characterized slew
+.. ==========================================================================
+
+=====================================================
+Run record: macro input slew, limit and placement
+=====================================================
+
+1. The limit
+============
+
+Both macro views, ``fakeram7_64x256`` (the partition's banks) and
+``fakeregfile_128x64`` (the top's attribute buffers), characterize their
+inputs up to 0.227 ns: that is their ``default_max_transition`` and the
+last index of their input tables. The timer applies a library's default
+limit to output pins only, and no constraint named the macro inputs, so
+sign-off's ``electrical`` item did not judge them; release 1.2's
+partition had 944 of its 2,120 bank inputs above 0.227 ns at SS on
+sign-off's extraction (worst 0.714 ns, ``u_bank1.u_ram_low``
+``wd_in[63]``; ``make report-macro-slew-regfile``).
+
+An SDC limit names clocks, ports or the design, not pins. Every macro input
+of both levels is timed by ``core_clk``, so ``set_max_transition 227
+[get_clocks core_clk]`` in both levels' common constraints is the narrowest
+form that reaches all of them (``sdc/hwd_regfile.common.sdc``,
+``sdc/hwd_cluster.common.sdc``). It holds every ``core_clk`` pin, data and
+clock, to 227 ps, and so costs the standard cells the band between 227 ps
+and their own 320 ps.
+
+Seen failing: release 1.2's routed partition (its release build, commit
+``a3c1e3a``), read under the new constraints, with its layout session's
+reference register written into the reference file by hand (section 5),
+``signoff run signoff/hwd_regfile.toml --only electrical`` with an
+``--out`` of its own:
+
+====================  =========================================================
+Item                  Result
+====================  =========================================================
+``slew/func/SS``      fail: 2,703 pins over; worst ``u_bank1.u_ram_low``
+                      ``wd_in[63]`` 0.7137 ns (at most 0.227)
+``slew/func/TT``      fail: 459 pins over
+``slew/func/FF``      fail: 159 pins over
+``slew/shift/*``      fail, as in the functional mode
+capacitance, ports    pass
+verdict               ``FAIL electrical 7 of 13 items passed``
+====================  =========================================================
+
+The 2,703 pins at SS are the 944 macro inputs and 1,759 standard-cell pins
+between 227 and 320 ps. The top of release 1.2, read the same way by
+``scripts/macro_slew.tcl`` with its own constraints, has none of its 1,168
+attribute-buffer inputs above 227 ps at SS.
+
+2. Where the drivers stood, and why
+===================================
+
+``make report-pin-hpwl-regfile`` on release 1.2's detailed placement
+(``6_detail.def``): mean half-perimeter of each macro's write-data nets,
+nets over 80 um, and mean distance from driver to pin (um).
+
+==============================  ==========  ========  ==========
+Macro                           Mean HPWL   > 80 um   Driver
+==============================  ==========  ========  ==========
+``u_bank0.u_ram_high``          116.7       250       116.7
+``u_bank0.u_ram_low``           115.7       247       115.7
+``u_bank1.u_ram_high``          108.9       234       108.9
+``u_bank1.u_ram_low``           107.4       230       107.4
+``u_bank2.u_ram_high``          52.5        0         52.5
+``u_bank2.u_ram_low``           52.3        0         52.3
+``u_bank3.u_ram_high``          51.4        0         51.4
+``u_bank3.u_ram_low``           51.4        5         51.4
+==============================  ==========  ========  ==========
+
+The address, enable and write-enable nets serve both macros of a bank and
+average 109 to 130 um of half-perimeter, with their drivers 63 to 84 um
+from the pins.
+
+Nearly every write-data pin (2,035 of 2,048) is driven by a ``NAND2x1`` of two ``OA332x1``
+(``hwd_rf_bank.sv``, ``hwd_rf_wb_queue.sv``), and the drivers of all eight
+macros stood at x = 120 to 124 um, by the east pin channel
+(``runs/pictures/regfile_write_drivers_1.2.png``). What holds them there
+is read from the netlist: the 13 inputs of each bit's cone are six data
+registers (``u_launch.beat_data``, ``u_wb_queue.incoming_data`` and the
+four queue entries' ``stored_data``), each shared by the same bit of all
+four banks (4 to 16 loads), and seven selects of about 256 loads each; its
+output is one pin. The cones sit beside their shared registers, so each
+west macro bit costs one long net, where a cone at its bank would pull six
+register nets across the band.
+
+3. Trials at placement and global route
+=======================================
+
+Each trial rebuilt the partition from release 1.2's synthesized netlist
+through the global route stage, at 4 threads, with the new constraints.
+``groute_trial`` is the trial global route of ``flow/regfile/groute_trial.tcl``
+on the detailed placement; the stage's own global route is
+``global_route.tcl``, whose first route gets 100 rounds to remove overflow.
+
+======================================  ========================  =====================================
+Trial                                   Drivers of the west       Global route
+                                        write data
+======================================  ========================  =====================================
+A. fence regions for the west banks'    HPWL 39.9 to 40.8 um      trial: 1,111.7 mm, 43,125 overflowed
+cones at the channel mouth              (0 nets over 80 um)       edges; stage: failed (about 30,000)
+(``REGION_BANKS="0 1"``)
+B. the limit alone                      repair buffers; HPWL      trial: 913.6 mm, 608 edges; stage's
+                                        36.2 to 41.2 um           first route: 4 edges left, failed
+C. B, with the pin channels closed to   533 cells in the west     first route: 13 edges at the macro
+cells after global placement            channel in B, none here   edges beside the channel mouth
+D. C, with the last buffer of each      in strips along the       first route: 7 edges
+west net held to the band's edge        band's edge
+E. B, the first route allowed to end    as B                      first route 4 edges; after the repairs
+congested, the closing incremental                                the incremental route: none; setup
+route not                                                         +41.4 ps, hold +6.8 ps
+F. E, the repairs of the global route   as B                      as E; setup +59.0 ps, hold +6.3 ps
+stage at 227 ps, with no margin off it                            (functional mode: +90.1 ps)
+======================================  ========================  =====================================
+
+A brought the west drivers to their banks, but each cone's 13 inputs then
+crossed the band in place of its output: 198 mm more wire and an overflow
+that no later step could clear. Without the fence (B) the cones stay by
+their registers, and the placement's repairs, under the new limit, put a
+buffer on each long net near its macro (the drivers at the pins are then
+35 to 41 um away for every bank, west and east). The overflow that is left
+sits where the nets into the west banks' pins cross the macro edges beside
+the west pin channel, a capacity of 1 to 12 tracks a gcell over the
+macros: closing the channel to cells (C) or spreading the buffers along
+the band's edge (D) moved it without clearing it. The stage's repairs
+move cells and buffers, and its incremental route at the end reroutes
+their nets around the congestion, which cleared it (E). F is the committed
+flow: the global route stage's design repairs keep their 20% margin on the
+cells' own limits but take none off the 227 ps, which is already below
+320 ps less 20% (``-spare_tight_limits``). With the margin (E) they aimed at
+182 ps, chained buffers on the address nets, and the worst path, into
+``u_bank3.u_ram_high`` ``addr_in[0]``, had +41.4 ps; without it the worst
+path into a bank has +90.1 ps. The route ECO stage repairs slew on the
+extracted wires with its 5% margin.
+
+Setup at the global route stage is counted with the test inputs free, as
+the flow times them; its worst paths run from ``scan_en`` (shift paths,
+which the functional mode holds off). The worst functional path of F runs
+into ``u_bank3.u_ram_low`` ``wd_in[165]``, +90.1 ps, against +102.5 ps for
+release 1.2's global route stage.
+
+The same report on the detailed placement of F (the run of section 4,
+commit ``60c5e16``), where the nets into the macros now start at the
+repairs' buffers:
+
+==============================  ==========  ========  ==========
+Macro                           Mean HPWL   > 80 um   Driver
+==============================  ==========  ========  ==========
+``u_bank0.u_ram_high``          41.2        0         41.2
+``u_bank0.u_ram_low``           38.4        0         38.4
+``u_bank1.u_ram_high``          38.3        0         38.3
+``u_bank1.u_ram_low``           36.2        1         36.2
+``u_bank2.u_ram_high``          39.8        0         39.8
+``u_bank2.u_ram_low``           36.3        0         36.3
+``u_bank3.u_ram_high``          37.1        0         37.1
+``u_bank3.u_ram_low``           35.3        0         35.3
+==============================  ==========  ========  ==========
+
+The address, enable and write-enable nets then average 41.4 to 48.4 um.
+
+4. The detailed route under the limit
+====================================
+
+The flow of F (commit ``60c5e16``) was started as release 1.3's run from a
+clean clone, at 8 threads. Its partition went through the global route
+stage as F did (first route 4 overflowed edges, none after the stage's
+repairs; setup +59.0 ps, hold +6.3 ps), and its detailed route did not
+converge: after 20 iterations it stood at 5,493 violations (release 1.2's
+route: 214 after 10 iterations and 42 after its last), most of them ``more nets than
+tracks`` at (51.8 to 56.1, 44.7 to 48.9) um, the corner of
+``u_bank1.u_ram_low`` beside the mouth of the west pin channel, where the
+repairs had put the buffers of the west banks' nets. The run was stopped
+there. The global router's closing incremental route had reported no
+overflow on the same region; only its first route, and the detailed
+route, show the shortage.
+
+Further trials, each from release 1.2's synthesized netlist, at 7 or 8
+threads, judged by their detailed route against release 1.2's (43,452,
+51,933, 27,297, 10,271, 5,282, 2,975, 1,716, 1,187 violations over its
+first eight iterations):
+
+======================================  =================================  ==================================
+Trial                                   First global route                 Detailed route
+======================================  =================================  ==================================
+G. the stages before the detailed       29 overflowed edges after 100      21,881 after 6 iterations, 13,987
+route held to the cells' 320 ps on      rounds (the placement differs      after 8; stopped
+``core_clk`` (the macros too), the      from release 1.2's: 17,315 um2
+route ECO stage at 227 ps               placed against 17,183)
+H. the placement and tree stages at     29 edges                           43,352 after 11; stopped
+320 ps, the global route stage at 227
+I. the stages before the detailed       converged (as release 1.2's)       stopped for J's result
+route with no macro limit (1,000 ps),
+the route ECO stage at 227 ps
+J. I's route ECO stage alone, on        --                                 2,790 slew violators on extracted
+release 1.2's routed partition                                             wires; its repair resized 2,216
+                                                                           cells and added 2,326 buffers,
+                                                                           and the incremental route
+                                                                           stood at 105,031 violations
+                                                                           after 6 iterations; stopped
+K. F, with the last driver of each      1 edge                             4,859 after 9 iterations, 4,510
+west input legalized into strips                                           after 12; stopped
+along the band's edge
+(``PIN_DRIVER_ROWS=8``)
+======================================  =================================  ==================================
+
+None closes. The shortage is at the west pair's pin edges, which the
+detailed route of every release has found tightest (release 1.1 and 1.2:
+most of the 85 violations of their detailed route's report lay there), and
+the limit adds to it from
+both sides: the repairs put one or two buffers on each of the 1,000 long
+nets into the west banks, and they also buffer or size the standard
+cells' pins between 227 and 320 ps, 1,386 of them at the placement's
+estimate (1,759 at sign-off in release 1.2's layout), which the clock-wide
+form of the limit cannot spare. Repairing all of them at once on a routed
+partition (J) breaks its routes. Not tried: a floorplan that widens the
+west pin channel within the outline (the east channel narrowed to match),
+other macro orientations or pin edges, and repairs that size the cones'
+drivers before they buffer.
+
+5. The reference register of the port budgets
+=============================================
+
+The port budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). In release 1.2 the partition's layout session, which
+wrote the hand-off SDC, picked ``u_crossbar_high.ex_opa[28]``, and the
+hand-off check's session on the hand-off netlist picked
+``u_crossbar_high.ex_opb[132]``: registers whose distances from the mean
+rank differently at a fraction of a picosecond, so the two SDCs differed
+by 1.176 ps on port paths and the check failed. Now the clock tree stage
+of each level picks the register once, on the built tree with estimated
+wires, and writes its clock pin to ``RESULTS/clock_reference.tcl``; every
+later session (the layout's later stages, the views, the hand-off SDC and
+its check, sign-off, flat timing) reads the pin from that file through
+``sdc/hwd_clock_reference.tcl``, which stops the session when the file is
+missing, lacks the clock or names no pin of the design
+(``make clock-reference-bad-case``). The file is generated and not
+committed.
+
+6. Pictures
+===========
+
+- ``runs/pictures/regfile_write_drivers_1.2.png``: release 1.2's detailed
+  placement, with the 1,044 drivers of the west banks' write-data, address,
+  enable and write-enable pins highlighted (``make
+  driver-picture-regfile`` with ``DRIVER_DEF`` set to that build's
+  ``6_detail.def``): they stand in the east half of the band.
+- ``runs/pictures/regfile_write_drivers.png``: the same for F's detailed
+  placement (section 4's run, commit ``60c5e16``): the drivers are the
+  repairs' buffers, gathered at the band's edges beside the mouth of the
+  west pin channel and in the west half of the band.
