@@ -37,4 +37,7 @@ Run                            Stage       WNS     TNS     Hold    Overflow    D
 ``regfile_route_eco`` (B)      sign-off    +107.3  0       +6.3    0 edges     0      21,616 um2 core, trial
 ``release`` 1.2 (partition)    sign-off    +101.3  0       +6.5    0 edges     0      21,616 um2 core, 55.5%
 ``release`` 1.2 (top)          sign-off    +100.4  0       +5.8    0 edges     0      100,072 um2 die
+``regfile_route_eco`` (D)      route ECO   +77.6   0       +6.6    --          0      21,616 um2 core, trial
+``regfile_macro_slew`` (F)     groute      +59.0   0       +6.3    4 edges     --     21,616 um2 core, 59.3%
+``regfile_macro_slew`` (run)   route       --      --      --      4 edges     5,493  21,616 um2 core, stopped
 =============================  ==========  ======  ======  ======  ==========  =====  =========================

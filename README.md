@@ -55,6 +55,48 @@ Releases 1.1 (commit `0b921f7`) and 1.0 (commit `ec7805b`) stay buildable
 from their commits, and their records are kept in `runs/release.rst`. The
 RTL is frozen at commit `cc3c6ec` (`doc/specification.rst`, section 12.2).
 
+## After release 1.2
+
+The commits after release 1.2 work toward a release 1.3, which is not cut:
+the partition does not yet close its detailed route under the macros'
+slew limit below. Release 1.2 (commit `a3c1e3a`) stays the signed-off
+layout, and the figures of the targets table are its own.
+
+- **Macro input slew, judged by sign-off.** Both macro views characterize
+  their inputs up to 0.227 ns, and the timer applies a library's default
+  limit to outputs only, so nothing held the macro inputs. Both levels'
+  constraints now set `set_max_transition 227` on `core_clk`, the
+  narrowest form that reaches every macro input; it holds every
+  standard-cell pin of that clock to 227 ps too, in place of the cells'
+  own 320 ps. Under it, release 1.2's routed partition fails sign-off's
+  `electrical` item with 2,703 pins over at SS (944 of them macro inputs,
+  worst 0.714 ns at `u_bank1.u_ram_low` `wd_in[63]`); release 1.2's top has
+  none of its 1,168 attribute-buffer inputs over (`make report-macro-slew`).
+  The west banks' write data were driven from 107 to 117 um away because
+  each bit's cone of 13 inputs stays beside the registers that all four
+  banks share; fencing the cones at their banks cost 198 mm of wire and
+  overflowed global routing, so the placement's repairs now buffer those
+  nets near their banks (35 to 41 um from the pins). The detailed route of
+  the partition then did not converge: the run started as release 1.3's
+  stood at 5,493 violations after 20 iterations at the corner of
+  `u_bank1.u_ram_low` beside the west pin channel, and the further trials
+  did not close either (`runs/regfile_macro_slew.rst`, section 4). A build
+  from the current commits therefore stops in the partition's detailed
+  route or its route ECO stage.
+- **One reference register for the port budgets.** The clock tree stage of
+  each level picks the register nearest the mean clock arrival once and
+  writes it to the level's `clock_reference.tcl`; every later session
+  reads it (`sdc/hwd_clock_reference.tcl`, bad cases in `make test`). On
+  release 1.2's partition, read again with its layout session's register,
+  the hand-off SDC checks of both modes pass with no difference on any
+  path, where they missed by 1.176 ps.
+- **The route ECO stage repeats.** Run twice at four threads on release
+  1.2's routed partition, it gave the same rounds and byte-identical
+  layouts. The difference between releases 1.1 and 1.2 (0 against 443
+  faulty nets after the same round) was the stage's: release 1.1's
+  extracted the wires before that round, and the stage does so again
+  (`runs/regfile_route_eco.rst`, section 6).
+
 ## Targets and results
 
 The table gives each target of the specification against the figure of
@@ -120,7 +162,9 @@ The ASAP7 platform is read from the installed flow scripts
 | `make bumps-cluster` | regenerates the package bump feed points of the top's IR analysis |
 | `make handoff` | the views of both levels and the sensor for integration, in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, plain SDC of each mode), with the check that each SDC gives the flow's worst slack |
 | `make pin-order` | the pin tables of both levels from their routed layouts, in `doc/pins/` |
-| `make report-macro-slew-regfile` | the slew at SS of every bank macro input on the partition's sign-off extraction, against the macro's 0.227 ns tables (a report) |
+| `make report-macro-slew` | the slew at SS of every macro input of both levels on their sign-off extractions, against the macros' 0.227 ns tables (a report; sign-off's `electrical` is the check) |
+| `make report-pin-hpwl-regfile` | half-perimeter and driver distance of the nets into each bank macro on a placed or routed DEF (`HPWL_DEF`) |
+| `make driver-picture-regfile` | the placed partition with the drivers of the west banks' inputs highlighted (`DRIVER_DEF`, `DRIVER_PICTURE`) |
 
 `build/` holds every generated file and may be a link to a cache folder. A
 stage reruns only when the content of its inputs changes. `tests/cases/`
@@ -151,18 +195,29 @@ stand in for both.
 The items that `signoff/pending` holds are listed first, with their
 figures; the others follow.
 
-- **Partition utilization** (`layout_regfile.utilization`,
-  `layout_cluster.utilization_*`): 55.5% routed on the outline derived at
-  56%, under the target. Three attempts at 56%: outlines before the south
-  row was mirrored overflowed the global routes; smaller outlines without
-  the router's hold padding did not close their detailed routes; and an
-  outline of 158.004 x 135.540 um (21,416 um2) derived from the routed
-  cells, with the west channel widened to 9 um from the congestion map,
-  ended its global route with 55 overflowed edges along the band's north
-  edge (`runs/regfile_closure.rst`, sections 3 and 5).
 - **Top `parasitics` and `electrical:port_buffers`**: `tool:` items, as
   described above, tried again with `signoff` 1.6d with the same result;
   `make check-port-buffers-cluster` and `make timing-flat` stand in.
+- **Macro input slew; release 1.3 not cut** (the largest gap): release
+  1.2's partition has 944 bank inputs over the macros' 0.227 ns at SS (worst
+  0.714 ns), which sign-off now judges and fails (2,703 pins with the
+  standard cells between 227 and 320 ps). Under the limit the partition's
+  detailed route has not closed: the run started as release 1.3's (commit
+  `60c5e16`) stalled at about 5,000 violations at the west pin channel's
+  mouth; trials that repaired to the cells' 320 ps before routing (the
+  placement then differed and its global route kept 29 overflowed edges),
+  that repaired on the routed partition (2,326 buffers at once, 105,031
+  violations), and that held the buffers in strips along the band (4,510
+  violations after 12 iterations) did not close either. Not tried: a wider
+  west pin channel within the outline, other macro orientations or pin
+  edges, repairs that size the cones' drivers first
+  (`runs/regfile_macro_slew.rst`, section 4). A build from the current
+  commits stops in the partition's detailed route or route ECO stage.
+- **Partition utilization**: 55.5% routed in release 1.2 (pending there).
+  Under the slew limit the placed partition stands at 55.9% and reaches
+  59.3% at the global route stage on the same outline, above the
+  specification's 56%, so the pending rows are gone; no routed layout of
+  the current flow exists to measure it.
 - **Clock lead, narrowly kept**: the clock-level check puts the routed
   copies 9.2 to 12.1 ps ahead of the spine's mean at FF, within 9.8 ps of
   the 19 ps lead where the aim is 10 ps. The balance at the global route
@@ -177,36 +232,21 @@ figures; the others follow.
   `wb_data[35]`, 87 ps, partition +106.5 ps, top +46.8 ps). Only the top's
   sign-off and `make timing-flat` show it (`runs/regfile_route_eco.rst`,
   section 5).
-- **Route ECO rounds do not repeat**: the same fault round ended with no
-  fault in release 1.1 and with 443 faulty nets in release 1.2, whose stage
-  then needed five rounds; the stage allows 12. A rebuild can take a
-  different number of rounds and give a layout that differs in its
-  rerouted nets, with the same checks at the end.
-- **Route ECO stage after the release**: commit `2e20976`, after
-  `a3c1e3a`, moves the stage's readings and verdict into
-  `flow/regfile/route_eco_checks.tcl` with bad cases in `make test`, and
-  its verdict counts every router violation, supplies included. A build
-  from it reruns the partition from its route ECO stage; the release's
-  last router report had no violation, so its verdict would be the same.
-- **Bank input slew beyond the macro's tables**: 944 of the 2,120 bank
-  macro inputs have more than 0.227 ns of slew at SS in the release's
-  routed partition, on sign-off's extraction (worst 0.714 ns at
-  `u_bank1.u_ram_low` `wd_in[63]`; `make report-macro-slew-regfile`, a
-  report and not a check). The macro's Liberty characterizes its inputs
-  only up to 0.227 ns, its default maximum transition, so their setup and
-  hold there are extrapolated. The west banks' write data are driven from
-  logic about 100 um away (`runs/regfile_route_eco.rst`, section 1). Not
-  repaired.
-- **Hand-off SDCs** (`make handoff`, failed in the release run): the plain
-  SDC of the partition in both modes, and of the top in shift mode, gives
-  the flow SDC's hold slack within 0.4 ps, but setup slack on port paths
-  (and, in the partition's shift mode, over all paths) differs by 1.176 ps
-  (partition) and 1.231 ps (top) at SS, against the check's 1 ps. The
-  partition's hand-off SDC names the reference register that the layout
-  session found nearest the mean clock arrival
-  (`u_crossbar_high.ex_opa[28]`), and the check's session on the hand-off
-  netlist picks another (`u_crossbar_high.ex_opb[132]`); the top's case was
-  not probed. The top's SDC of mission mode passes. Not fixed
-  (`runs/release.rst`, section 3).
+- **Route ECO stage**: it repeats at a fixed thread count (two runs on one
+  database gave byte-identical layouts); a build at another thread count
+  routes differently and may take other rounds. The stage now extracts
+  the wires before its first fault round, as release 1.1's did, which on
+  release 1.2's routed partition took 3 rounds in place of 5 and ended at
+  +77.6 ps (flow) in place of +74.7 ps; a rebuild of release 1.2 from the
+  current commits would not repeat its layout (`runs/regfile_route_eco.rst`,
+  section 6).
+- **Hand-off SDCs**: in release 1.2, `make handoff` failed because the
+  layout session and the check's session named different reference
+  registers (1.176 ps on the partition's port paths, 1.231 ps on the top's
+  in shift mode). The reference is now written once by the clock tree
+  stage. On release 1.2's partition, re-read with its layout session's
+  register, both modes' checks pass with no difference; the top's, read
+  the same way, is in the record below. `make handoff` has not been run on
+  a release of the current flow.
 - The macro models record access times in whole nanoseconds under Verilator;
   the testbench times each access by the clock edge before it instead.
