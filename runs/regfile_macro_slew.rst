@@ -203,7 +203,17 @@ K. F, with the last driver of each      1 edge                             4,859
 west input legalized into strips                                           after 12; stopped
 along the band's edge
 (``PIN_DRIVER_ROWS=8``)
+L. F, with the estimates before the     1 edge; setup -39.0 ps at the      stopped at its start
+global route priced at M4's wire        global route stage
+values in place of the platform's
+M. F, with the west pin channel 9 um    3 edges; setup -137.7 ps           stopped at its start
+and the east one 7 um (same outline)
 ======================================  =================================  ==================================
+
+L and M lost setup on the launch paths into the west banks
+(``u_launch.beat_warp[1]`` to ``u_bank0.u_ram_high``, and
+``u_launch.beat_number[0]`` to ``u_bank1.u_ram_low``), against +59.0 ps
+for F, and were not routed.
 
 None closes. The shortage is at the west pair's pin edges, which the
 detailed route of every release has found tightest (release 1.1 and 1.2:
@@ -214,10 +224,9 @@ nets into the west banks, and they also buffer or size the standard
 cells' pins between 227 and 320 ps, 1,386 of them at the placement's
 estimate (1,759 at sign-off in release 1.2's layout), which the clock-wide
 form of the limit cannot spare. Repairing all of them at once on a routed
-partition (J) breaks its routes. Not tried: a floorplan that widens the
-west pin channel within the outline (the east channel narrowed to match),
-other macro orientations or pin edges, and repairs that size the cones'
-drivers before they buffer.
+partition (J) breaks its routes. Not tried: other macro orientations or
+pin edges, a wider west channel with the timing of M repaired, and
+repairs that size the cones' drivers before they buffer.
 
 5. The reference register of the port budgets
 =============================================

@@ -208,9 +208,10 @@ figures; the others follow.
   placement then differed and its global route kept 29 overflowed edges),
   that repaired on the routed partition (2,326 buffers at once, 105,031
   violations), and that held the buffers in strips along the band (4,510
-  violations after 12 iterations) did not close either. Not tried: a wider
-  west pin channel within the outline, other macro orientations or pin
-  edges, repairs that size the cones' drivers first
+  violations after 12 iterations) did not close either, and a west pin
+  channel widened to 9 um within the outline (the east one 7 um) lost
+  setup at the global route (-137.7 ps). Not tried: other macro
+  orientations or pin edges, repairs that size the cones' drivers first
   (`runs/regfile_macro_slew.rst`, section 4). A build from the current
   commits stops in the partition's detailed route or route ECO stage.
 - **Partition utilization**: 55.5% routed in release 1.2 (pending there).
