@@ -221,7 +221,11 @@ The budgets of the block's ports are listed below. Each gives the share of
 the cycle that lies outside the block, and each is counted from the block's
 own mean register clock arrival, not from the clock port. For the core
 clock that arrival is the mean latency of the core tree in section 2.2, so
-the chip's clock to the neighbours must be balanced against it. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+the chip's clock to the neighbours must be balanced against it. The layout
+names one register per clock as the reference, the one nearest that mean
+when the tree was built, and the hand-off SDC gives it by
+``-reference_pin``; every session that reads the constraints, the layout's
+and sign-off's alike, counts from that register. Every input is timed with a ``BUFx4_ASAP7_75t_R``
 driver and every output with a 5 fF load.
 
 ==============  ===============  ========  ========  =====================================
@@ -242,6 +246,13 @@ At the ``smN_`` inputs the neighbour's data must therefore arrive within
 outputs the block's data changes no earlier than the reference edge and
 leaves the neighbour 470 ps before the next one. These are the
 specification's budgets. The same budgets hold in shift mode.
+
+The constraints of both levels hold every pin of ``core_clk``, data and
+clock, to a slew of 227 ps (``set_max_transition`` on the clock), because
+the macros' timing views characterize their inputs only that far. The
+limit reaches the standard cells' pins too, in place of their own 320 ps,
+and the inputs of each partition copy at the top. Release 1.2's layouts
+predate it: its partition has 944 bank inputs above it at SS.
 
 4.3 Hold at the west and east edges
 -----------------------------------
