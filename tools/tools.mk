@@ -27,6 +27,11 @@ run_layout = laypnr -exit $(1) > $(2) 2>&1 \
 # on extracted wires (laypnr's repair_routed_timing).
 ROUTE_REPAIR := tools/route_repair.tcl
 
+# The partition's global route stage sources this hook for its design
+# repairs on the global routes (laypnr's repair_design with its option that
+# spares limits already tighter than the cells' own).
+GROUTE_REPAIR := tools/groute_repair.tcl
+
 # --------------------------------------------------------------------------
 # Equivalence (gatesyn ref, eqcheck)
 # --------------------------------------------------------------------------
