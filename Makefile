@@ -86,7 +86,8 @@ $(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pic
 $(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/cts.tcl \
                           flow/regfile/scan_order.tcl FORCE
 	$(call write_stamp)
-$(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl FORCE
+$(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl \
+                                   $(GROUTE_REPAIR) FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
@@ -138,6 +139,7 @@ $(REGFILE)/results/7_groute.odb: $(REGFILE)/stamps/groute_trial.sha
 $(REGFILE)/results/7_cts.odb: $(REGFILE)/stamps/cts.sha
 	$(call run_layout,flow/regfile/cts.tcl,$(REGFILE)/logs/7_cts.log)
 
+$(REGFILE)/results/8_groute.odb: export GROUTE_REPAIR := $(GROUTE_REPAIR)
 $(REGFILE)/results/8_groute.odb: $(REGFILE)/stamps/global_route.sha
 	$(call run_layout,flow/regfile/global_route.tcl,$(REGFILE)/logs/8_groute.log)
 

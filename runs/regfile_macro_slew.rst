@@ -129,7 +129,8 @@ move cells and buffers, and its incremental route at the end reroutes
 their nets around the congestion, which cleared it (E). F is the committed
 flow: the global route stage's design repairs keep their 20% margin on the
 cells' own limits but take none off the 227 ps, which is already below
-320 ps less 20% (``-spare_tight_limits``). With the margin (E) they aimed at
+320 ps less 20% (the router's design repair through the hook that
+``GROUTE_REPAIR`` names in ``tools/``). With the margin (E) they aimed at
 182 ps, chained buffers on the address nets, and the worst path, into
 ``u_bank3.u_ram_high`` ``addr_in[0]``, had +41.4 ps; without it the worst
 path into a bank has +90.1 ps. The route ECO stage repairs slew on the
@@ -168,8 +169,8 @@ clean clone, at 8 threads. Its partition went through the global route
 stage as F did (first route 4 overflowed edges, none after the stage's
 repairs; setup +59.0 ps, hold +6.3 ps), and its detailed route did not
 converge: after 20 iterations it stood at 5,493 violations (release 1.2's
-route: 214 after 10 iterations and 42 after its last), most of them ``more nets than
-tracks`` at (51.8 to 56.1, 44.7 to 48.9) um, the corner of
+route: 214 after 10 iterations and 42 after its last), most of them where more nets
+asked for a region than it had tracks, at (51.8 to 56.1, 44.7 to 48.9) um, the corner of
 ``u_bank1.u_ram_low`` beside the mouth of the west pin channel, where the
 repairs had put the buffers of the west banks' nets. The run was stopped
 there. The global router's closing incremental route had reported no

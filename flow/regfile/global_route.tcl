@@ -32,14 +32,17 @@ report_stage groute_before
 # estimate (0.388 ns against 0.32 on a 70 um wire at SS), so the design
 # rules keep 20% of each slew limit in hand. The constraints' 227 ps limit
 # on core_clk is already tighter than the cells' 320 ps less that margin,
-# and takes none here (-spare_tight_limits): with it, the repairs aimed at
-# 182 ps and left setup at +41 ps, against +59 ps without it (both with
-# the test inputs free; +90 ps in the functional mode). The route ECO
-# stage repairs slew on the extracted wires with its own margin.
+# and takes none here (the design repair of the hook that GROUTE_REPAIR
+# names): with the margin the repairs aimed at 182 ps and left setup at
+# +41 ps, against +59 ps without it (both with the test inputs free; +90 ps
+# in the functional mode). The route ECO stage repairs slew on the
+# extracted wires with its own margin.
 set slew_margin_pct 20
+if {![info exists ::env(GROUTE_REPAIR)]} { error "GROUTE_REPAIR is not set" }
+source $::env(GROUTE_REPAIR)
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -spare_tight_limits
+groute_design_repair $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
@@ -48,7 +51,7 @@ set_dont_use $hold_delay_cells
 # Delay cells are weak, and some of them drove long wires past the slew
 # limit, so the design rules are repaired once more behind hold repair.
 # That takes a few ps of hold back, which plain buffers then restore.
-repair_design -slew_margin $slew_margin_pct -spare_tight_limits
+groute_design_repair $slew_margin_pct
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
 detailed_placement
 global_route -end_incremental
