@@ -248,6 +248,34 @@ missing, lacks the clock or names no pin of the design
 (``make clock-reference-bad-case``). The file is generated and not
 committed.
 
+Checked on release 1.2's layouts: both levels' routed databases and views
+of its release build, read under the current constraints with a
+reference file that names the register each layout session of that
+release had picked (``u_crossbar_high.ex_opa[28]`` for the partition;
+``u_spine.g_bus[0].u_bus.lnch_beat[0]``, ``u_ctrl.u_axi.droop_count[5]``
+and ``u_ctrl.u_sensor_if.sns_trim[1]`` for the top's three clocks, written
+by hand for this check), the hand-off SDCs written again and compared by
+the hand-off check of ``make handoff`` (its 1 ps tolerance unchanged):
+
+========================  ==========================================  ==========
+Check                     Flow and hand-off SDC, worst slack          Verdict
+========================  ==========================================  ==========
+partition, func           setup 75.301 / 75.301 ps, ports 177.033 /   PASSED
+                          165.813 ps, hold 6.604 ps, differences 0
+partition, shift          setup 8,649.354 ps both, hold 6.604 ps,     PASSED
+                          differences 0
+top, func                 setup 98.409 ps both, outputs 201.075 ps,   PASSED
+                          hold 5.068 ps, differences 0
+top, shift                setup outputs 8,711.255 ps both, hold      PASSED
+                          5.068 ps, differences 0
+========================  ==========================================  ==========
+
+In release 1.2 the partition's two checks and the top's shift check missed
+by 1.176 and 1.231 ps. Sign-off's timing items (``slack``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``) on the same partition, read with
+the fixed reference, passed (``--only timing`` with an ``--out`` of its
+own; its ``electrical`` item failed on the slew limit, section 1).
+
 6. Pictures
 ===========
 

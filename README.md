@@ -87,9 +87,10 @@ layout, and the figures of the targets table are its own.
   each level picks the register nearest the mean clock arrival once and
   writes it to the level's `clock_reference.tcl`; every later session
   reads it (`sdc/hwd_clock_reference.tcl`, bad cases in `make test`). On
-  release 1.2's partition, read again with its layout session's register,
-  the hand-off SDC checks of both modes pass with no difference on any
-  path, where they missed by 1.176 ps.
+  release 1.2's layouts, read again with the registers their layout
+  sessions had picked, the hand-off SDC checks of both levels in both
+  modes pass with no difference on any path, where three of them missed by
+  up to 1.231 ps.
 - **The route ECO stage repeats.** Run twice at four threads on release
   1.2's routed partition, it gave the same rounds and byte-identical
   layouts. The difference between releases 1.1 and 1.2 (0 against 443
@@ -245,9 +246,10 @@ figures; the others follow.
   layout session and the check's session named different reference
   registers (1.176 ps on the partition's port paths, 1.231 ps on the top's
   in shift mode). The reference is now written once by the clock tree
-  stage. On release 1.2's partition, re-read with its layout session's
-  register, both modes' checks pass with no difference; the top's, read
-  the same way, is in the record below. `make handoff` has not been run on
-  a release of the current flow.
+  stage. On release 1.2's layouts, re-read with the registers their
+  layout sessions had picked, all four checks (both levels, both modes)
+  pass with no difference on any path (`runs/regfile_macro_slew.rst`,
+  section 5). `make handoff` has not been run on a release of the current
+  flow.
 - The macro models record access times in whole nanoseconds under Verilator;
   the testbench times each access by the clock edge before it instead.
