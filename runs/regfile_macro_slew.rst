@@ -211,6 +211,11 @@ M. F, with the west pin channel 9 um    3 edges; setup -137.7 ps           stopp
 and the east one 7 um (same outline)
 ======================================  =================================  ==================================
 
+A last trial, N, limited the placement stage's setup repairs to steps
+that change a few cells at a time, so that they would not buffer the
+design's nets anew: its global route stage ended at -39.7 ps and its
+detailed route at 83,099 violations after 4 iterations; stopped.
+
 L and M lost setup on the launch paths into the west banks
 (``u_launch.beat_warp[1]`` to ``u_bank0.u_ram_high``, and
 ``u_launch.beat_number[0]`` to ``u_bank1.u_ram_low``), against +59.0 ps
