@@ -200,10 +200,12 @@ release 1.2's routed partition                                             wires
                                                                            and the incremental route
                                                                            stood at 105,031 violations
                                                                            after 6 iterations; stopped
-K. F, with the last driver of each      1 edge                             4,859 after 9 iterations, 4,510
-west input legalized into strips                                           after 12; stopped
-along the band's edge
-(``PIN_DRIVER_ROWS=8``)
+K. F, with the last driver of each      1 edge                             4,004 when it ended after 22
+west input legalized into strips                                           iterations; route ECO stage: setup
+along the band's edge                                                      +71.9 ps (flow), hold +4.9 ps, 40
+(``PIN_DRIVER_ROWS=8``)                                                    slew violators before its rounds,
+                                                                           then 877 to 601 faulty nets over
+                                                                           eight rounds; stopped in round 9
 L. F, with the estimates before the     1 edge; setup -39.0 ps at the      stopped at its start
 global route priced at M4's wire        global route stage
 values in place of the platform's

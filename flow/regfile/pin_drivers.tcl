@@ -16,8 +16,8 @@
 # edge next to its macro row: over u_bank0 for bank 0, and from the middle
 # of u_bank1 to the east edge of u_bank2 for bank 1, so that the wires come
 # down over the macros along the whole strip. The first global route then
-# ended with one overflowed edge, but the detailed route still stalled at
-# about 4,500 violations.
+# ended with one overflowed edge, but the detailed route ended at 4,004
+# violations and the route ECO stage stalled at about 600 faulty nets.
 
 # After the legal placement the regions go, so that the later stages'
 # cells may use those rows too.

@@ -208,8 +208,10 @@ figures; the others follow.
   mouth; trials that repaired to the cells' 320 ps before routing (the
   placement then differed and its global route kept 29 overflowed edges),
   that repaired on the routed partition (2,326 buffers at once, 105,031
-  violations), and that held the buffers in strips along the band (4,510
-  violations after 12 iterations) did not close either, and a west pin
+  violations), and that held the buffers in strips along the band (its
+  route ended at 4,004 violations with setup +71.9 ps and 40 slew
+  violators on the flow's extraction; its route ECO stage stalled at about
+  600 faulty nets) did not close either, and a west pin
   channel widened to 9 um within the outline (the east one 7 um) lost
   setup at the global route (-137.7 ps). Not tried: other macro
   orientations or pin edges, repairs that size the cones' drivers first
