@@ -77,7 +77,7 @@ $(REGFILE)/stamps/place.sha: $(REGFILE)/results/3_scan.odb $(REGFILE_SDC) $(REGF
 $(REGFILE)/stamps/stitch.sha: $(REGFILE)/results/4_place.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/stitch.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_place.sha: $(REGFILE)/results/5_stitch.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/detail_place.tcl \
-                                   flow/regfile/pin_drivers.tcl FORCE
+                                   flow/regfile/pin_drivers.tcl flow/regfile/macro_drivers.tcl FORCE
 	$(call write_stamp,PIN_DRIVER_ROWS=$(PIN_DRIVER_ROWS))
 $(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/groute_trial.tcl FORCE
 	$(call write_stamp)
