@@ -165,6 +165,28 @@ foreach bank {0 2} {
     create_blockage -region [list $x1 $north_bottom $x2 $core_height] -max_density $channel_density_pct
 }
 
+# Keep-outs in the band at the mouths of the pin channels named in
+# mouth_keepout_channels (by the bank west of the channel), from the
+# channel's west edge less the first reach to its east edge plus the
+# second, and the third deep from each macro row's edge. MOUTH_KEEPOUT
+# ("channels west east depth") overrides them for a trial.
+if {[info exists ::env(MOUTH_KEEPOUT)] && $::env(MOUTH_KEEPOUT) ne ""} {
+    set fields $::env(MOUTH_KEEPOUT)
+    set mouth_keepout_channels [lrange $fields 0 end-3]
+    set mouth_keepout_um [lrange $fields end-2 end]
+}
+lassign $mouth_keepout_um reach_west reach_east depth
+set mouth_area 0.0
+foreach bank $mouth_keepout_channels {
+    if {$bank ni {0 2}} { error "no pin channel east of bank $bank" }
+    set x1 [expr {[lindex $macro_x $bank] + $macro_width - $reach_west}]
+    set x2 [expr {[lindex $macro_x [expr {$bank + 1}]] + $reach_east}]
+    create_blockage -region [list $x1 $south_top $x2 [expr {$south_top + $depth}]]
+    create_blockage -region [list $x1 [expr {$north_bottom - $depth}] $x2 $north_bottom]
+    set mouth_area [expr {$mouth_area + 2 * ($x2 - $x1) * $depth}]
+}
+puts [format "mouth keep-outs: channels {%s}, %.1f um2" $mouth_keepout_channels $mouth_area]
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------

@@ -23,12 +23,24 @@
 # topology of release 1.2's routes. The buffers are dont_touch, so that later repairs
 # neither size them down nor take them out to buffer the net anew; hold
 # repair still pads the nets behind them at the pins.
+#
+# The layout leaves the step off; MACRO_DRIVERS=1 runs the trial that
+# runs/regfile_macro_slew.rst records. On the stitched placement, where the
+# step runs, 576 of the 2,112 nets were estimated over 182 ps. The repairs
+# that followed rebuffered the others with small inverters (a NAND2x1, an
+# INVx2 and an INVx1 into u_bank0.u_ram_high wd_in[62]), the global route
+# stage ended at -150.6 ps after its repairs, and its detailed route at
+# 50,093 violations after 9 iterations.
 
 set macro_driver_cell BUFx8_ASAP7_75t_R
 set macro_driver_slew_ps [expr {227.0 * 0.8}]
 
 proc insert_macro_drivers {} {
     global macro_master macro_driver_cell macro_driver_slew_ps reports_dir
+    if {![info exists ::env(MACRO_DRIVERS)] || $::env(MACRO_DRIVERS) ne "1"} {
+        puts "macro drivers: none"
+        return
+    }
     estimate_parasitics -placement
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -44,6 +44,14 @@ set macro_pair_gap_um    0.432
 # The pin channels take 15% of cells. At 30% the global-route trial
 # overflowed at the channel mouths, and at 60% inside the channels.
 set channel_density_pct  15
+# Under the macros' 227 ps slew limit the repairs put buffers and hold
+# delay cells at the mouth of the west pin channel, where the pins of
+# u_bank0 and u_bank1 escape over the macros and into the band, and the
+# detailed route did not converge there. The band's first rows at each
+# mouth of that channel hold no cell: from 4 um west of the channel to
+# 12 um east of it (over u_bank1, whose pins face west), 4 um deep.
+set mouth_keepout_channels {0}
+set mouth_keepout_um       {4.0 12.0 4.0}
 set tap_distance_um      25
 
 # Bank and half from instance names
