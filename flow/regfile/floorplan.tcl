@@ -165,27 +165,6 @@ foreach bank {0 2} {
     create_blockage -region [list $x1 $north_bottom $x2 $core_height] -max_density $channel_density_pct
 }
 
-# Keep-outs in the band at the mouths of the pin channels named in
-# mouth_keepout_channels (by the bank west of the channel), from the
-# channel's west edge less the first reach to its east edge plus the
-# second, and the third deep from each macro row's edge. MOUTH_KEEPOUT
-# ("channels west east depth") overrides them for a trial.
-if {[info exists ::env(MOUTH_KEEPOUT)] && $::env(MOUTH_KEEPOUT) ne ""} {
-    set fields $::env(MOUTH_KEEPOUT)
-    set mouth_keepout_channels [lrange $fields 0 end-3]
-    set mouth_keepout_um [lrange $fields end-2 end]
-}
-lassign $mouth_keepout_um reach_west reach_east depth
-set mouth_area 0.0
-foreach bank $mouth_keepout_channels {
-    if {$bank ni {0 2}} { error "no pin channel east of bank $bank" }
-    set x1 [expr {[lindex $macro_x $bank] + $macro_width - $reach_west}]
-    set x2 [expr {[lindex $macro_x [expr {$bank + 1}]] + $reach_east}]
-    create_blockage -region [list $x1 $south_top $x2 [expr {$south_top + $depth}]]
-    create_blockage -region [list $x1 [expr {$north_bottom - $depth}] $x2 $north_bottom]
-    set mouth_area [expr {$mouth_area + 2 * ($x2 - $x1) * $depth}]
-}
-puts [format "mouth keep-outs: channels {%s}, %.1f um2" $mouth_keepout_channels $mouth_area]
 
 # --------------------------------------------------------------------------
 # Pins
@@ -276,5 +255,80 @@ tapcell -distance $tap_distance_um \
         -endcap_master $tap_master \
         -halo_width_x $macro_halo_um \
         -halo_width_y $macro_halo_y_um
+
+# --------------------------------------------------------------------------
+# Mouth keep-outs
+# --------------------------------------------------------------------------
+# Keep-outs in the band at the mouths of the pin channels named in
+# mouth_keepout_channels (by the bank west of the channel), from the
+# channel's west edge less the first reach to its east edge plus the
+# second, and the third deep from each macro row's edge. MOUTH_KEEPOUT
+# ("channels west east depth") overrides them for a trial. They follow the
+# taps, row by row, and leave out the taps and end caps in them, which the
+# legal placement may not find under a blockage.
+if {[info exists ::env(MOUTH_KEEPOUT)] && $::env(MOUTH_KEEPOUT) ne ""} {
+    set fields $::env(MOUTH_KEEPOUT)
+    set mouth_keepout_channels [lrange $fields 0 end-3]
+    set mouth_keepout_um [lrange $fields end-2 end]
+}
+
+proc keep_out_rows {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bx1 [expr {round($x1 * $dbu)}]
+    set by1 [expr {round($y1 * $dbu)}]
+    set bx2 [expr {round($x2 * $dbu)}]
+    set by2 [expr {round($y2 * $dbu)}]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $bx1 || [$box xMin] >= $bx2 || [$box yMax] <= $by1 || [$box yMin] >= $by2} continue
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set area 0.0
+    foreach row [$block getRows] {
+        set rb [$row getBBox]
+        set ry1 [expr {max([$rb yMin], $by1)}]
+        set ry2 [expr {min([$rb yMax], $by2)}]
+        set lo [expr {max([$rb xMin], $bx1)}]
+        set hi [expr {min([$rb xMax], $bx2)}]
+        if {$ry1 >= $ry2 || $lo >= $hi} continue
+        set spans {}
+        foreach f $fixed {
+            lassign $f fx1 fy1 fx2 fy2
+            if {$fy2 <= $ry1 || $fy1 >= $ry2} continue
+            lappend spans [list $fx1 $fx2]
+        }
+        set x $lo
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span fx1 fx2
+            if {$fx1 > $x} {
+                create_blockage -region [list [expr {double($x) / $dbu}] [expr {double($ry1) / $dbu}] \
+                                              [expr {double(min($fx1, $hi)) / $dbu}] [expr {double($ry2) / $dbu}]]
+                set area [expr {$area + double(min($fx1, $hi) - $x) * ($ry2 - $ry1) / $dbu / $dbu}]
+            }
+            set x [expr {max($x, $fx2)}]
+        }
+        if {$x < $hi} {
+            create_blockage -region [list [expr {double($x) / $dbu}] [expr {double($ry1) / $dbu}] \
+                                          [expr {double($hi) / $dbu}] [expr {double($ry2) / $dbu}]]
+            set area [expr {$area + double($hi - $x) * ($ry2 - $ry1) / $dbu / $dbu}]
+        }
+    }
+    return $area
+}
+
+lassign $mouth_keepout_um reach_west reach_east depth
+set mouth_area 0.0
+foreach bank $mouth_keepout_channels {
+    if {$bank ni {0 2}} { error "no pin channel east of bank $bank" }
+    set x1 [expr {[lindex $macro_x $bank] + $macro_width - $reach_west}]
+    set x2 [expr {[lindex $macro_x [expr {$bank + 1}]] + $reach_east}]
+    set mouth_area [expr {$mouth_area + [keep_out_rows $x1 $south_top $x2 [expr {$south_top + $depth}]]}]
+    set mouth_area [expr {$mouth_area + [keep_out_rows $x1 [expr {$north_bottom - $depth}] $x2 $north_bottom]}]
+}
+puts [format "mouth keep-outs: channels {%s}, %.1f um2" $mouth_keepout_channels $mouth_area]
 
 save_stage 1_floorplan
