@@ -44,13 +44,15 @@ set macro_pair_gap_um    0.432
 # The pin channels take 15% of cells. At 30% the global-route trial
 # overflowed at the channel mouths, and at 60% inside the channels.
 set channel_density_pct  15
-# Under the macros' 227 ps slew limit the repairs put buffers and hold
-# delay cells at the mouth of the west pin channel, where the pins of
-# u_bank0 and u_bank1 escape over the macros and into the band, and the
-# detailed route did not converge there. The band's first rows at each
-# mouth of that channel hold no cell: from 4 um west of the channel to
-# 12 um east of it (over u_bank1, whose pins face west), 4 um deep.
-set mouth_keepout_channels {0}
+# Mouth keep-outs (floorplan.tcl), a trial kept off: the band's first rows
+# at each mouth of the west pin channel held no cell, from 4 um west of the
+# channel to 12 um east of it (over u_bank1, whose pins face west), 4 um
+# deep (188.2 um2). The cells they turned away crowded the band elsewhere:
+# the global route stage ended with 62,424 tracks over 115% of what the
+# detailed route fills (25,434 without), and the detailed route stood at
+# 71,395 violations after 8 iterations (74,625 tracks and 98,626 at
+# 20 um by 5 um). MOUTH_KEEPOUT="0 4 12 4" runs it again.
+set mouth_keepout_channels {}
 set mouth_keepout_um       {4.0 12.0 4.0}
 set tap_distance_um      25
 
