@@ -66,7 +66,7 @@ $(REGFILE)/%: export SC_LEFS         = $(foreach f,R L SL,$(PLATFORM_DIR)/lef/as
 $(REGFILE)/stamps/synth.sha: $(REGFILE_RTL) $(REGFILE_SDC) tools/synth.tcl FORCE
 	$(call write_stamp,COLLECTOR_ENTRIES=$(COLLECTOR_ENTRIES))
 $(REGFILE)/stamps/floorplan.sha: $(REGFILE_NETLIST) $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/floorplan.tcl FORCE
-	$(call write_stamp)
+	$(call write_stamp,MOUTH_KEEPOUT=$(MOUTH_KEEPOUT))
 $(REGFILE)/stamps/pdn.sha: $(REGFILE)/results/1_floorplan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/pdn.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/scan_swap.sha: $(REGFILE)/results/2_pdn.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/scan_swap.tcl FORCE
@@ -78,7 +78,7 @@ $(REGFILE)/stamps/stitch.sha: $(REGFILE)/results/4_place.odb $(REGFILE_SDC) $(RE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_place.sha: $(REGFILE)/results/5_stitch.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/detail_place.tcl \
                                    flow/regfile/pin_drivers.tcl flow/regfile/macro_drivers.tcl FORCE
-	$(call write_stamp,PIN_DRIVER_ROWS=$(PIN_DRIVER_ROWS))
+	$(call write_stamp,PIN_DRIVER_ROWS=$(PIN_DRIVER_ROWS) MACRO_DRIVERS=$(MACRO_DRIVERS))
 $(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/groute_trial.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pictures.tcl flow/regfile/pictures_view.tcl FORCE
@@ -88,7 +88,7 @@ $(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGF
 	$(call write_stamp)
 $(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl \
                                    $(GROUTE_REPAIR) FORCE
-	$(call write_stamp)
+	$(call write_stamp,GROUTE_REROUTE=$(GROUTE_REROUTE))
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl \
