@@ -162,7 +162,7 @@ Macro                           Mean HPWL   > 80 um   Driver
 The address, enable and write-enable nets then average 41.4 to 48.4 um.
 
 4. The detailed route under the limit
-====================================
+=====================================
 
 The flow of F (commit ``60c5e16``) was started as release 1.3's run from a
 clean clone, at 8 threads. Its partition went through the global route
@@ -273,7 +273,7 @@ partition, shift          setup 8,649.354 ps both, hold 6.604 ps,     PASSED
                           differences 0
 top, func                 setup 98.409 ps both, outputs 201.075 ps,   PASSED
                           hold 5.068 ps, differences 0
-top, shift                setup outputs 8,711.255 ps both, hold      PASSED
+top, shift                setup outputs 8,711.255 ps both, hold       PASSED
                           5.068 ps, differences 0
 ========================  ==========================================  ==========
 
@@ -295,3 +295,125 @@ own; its ``electrical`` item failed on the slew limit, section 1).
   placement (section 4's run, commit ``60c5e16``): the drivers are the
   repairs' buffers, gathered at the band's edges beside the mouth of the
   west pin channel and in the west half of the band.
+
+7. Where the room goes under the limit
+======================================
+
+The trials of section 4 all ended at the west pin channel. The counts
+below compare release 1.2's build with F's (commit ``60c5e16``), both from
+the same synthesized netlist, read from their logs and DEFs.
+
+==========================================  =====================  =====================
+Figure                                      Release 1.2            F, under the limit
+==========================================  =====================  =====================
+free area for cells at global placement     7,192.6 um2            7,192.6 um2
+placement's own repair (timing-driven)      +402.4 um2 (+8.2%)     +947.4 um2 (+19.3%),
+                                                                   then -57.5 um2
+density the placement needs                 0.739                  0.806
+cells and taps after the global route       5,085.7 um2            5,432.1 um2
+stage
+of them rebuffer cells                      3,420 (298.0 um2)      6,910 (558.9 um2)
+of them slew repair buffers                 83 (8.0 um2)           315 (30.2 um2)
+of them logic                               1,989.5 um2            2,057.3 um2
+of them hold cells                          3,518 (239.3 um2)      3,408 (237.5 um2)
+rebuffer cells at x 40 to 60 um (the        440                    1,399
+west channel and its mouths)
+drivers of the bank inputs there            NAND2x1 1,071,         rebuffer INVx1 626,
+                                            NAND2x2 910            INVx2 423, INVx4 220,
+                                                                   BUFx3 211, ...
+routes over 115% of what the detailed       11,395 after the       18,071 after the
+route fills (the router's GRT-9012          first route, 17,518    first route, 25,434
+estimate, in tracks)                        at the stage's end     at the stage's end
+detailed route                              42 at its end          5,493 after 20
+                                                                   iterations, stalled
+==========================================  =====================  =====================
+
+The limit costs about 350 um2 of cells, 7% of the standard cells, most of
+it in the placement's own repair, whose rebuffering of the long nets into
+the banks (inverter pairs at the west channel's mouths) doubles the
+rebuffer cells; the outline and its free area stay those of the
+specification's 56%. The data flow sets the long nets: the four write
+queue entries' data registers (``u_wb_queue.entry[].stored_data``, 2,048
+flops) stand at x = 78.5 to 155.5 um, mean 120.9, and the launch beats at
+x = 154 um, beside the spine's launch ports, while the crossbars that take
+every bank's read data (2,048 flops) stand at x = 0 to 76 um, mean 20 to
+44; the write data of banks 0 and 1 cross the band westward, as the read
+data of banks 2 and 3 cross it eastward. The router's estimate of routes
+over what the detailed route fills, at the end of the global route stage,
+foretold each detailed route below: 17,518 tracks in release 1.2 (closed),
+25,434 in F (stalled at about 5,000), about 60,000 and more in the trials
+below (50,000 to 100,000).
+
+8. Trials after the release attempt
+===================================
+
+Each from the synthesized netlist of section 4, judged at the end of the
+global route stage ("first" and "end": the router's estimate above, in
+tracks; setup at SS with the test inputs free) and, where it went on, by
+its detailed route. The flow's global route stage gave the same figures at
+5 and 8 threads (F: 18,071 and 25,434 tracks, the same slacks).
+
+======================================  ==============================  ==================================
+Trial                                   Global route stage              Detailed route
+======================================  ==============================  ==================================
+O. one BUFx8 at the driver of each      576 of 2,112 nets estimated     82,592 after its first iteration,
+bank input net estimated over 182 ps,   over 182 ps on the stitched     50,093 after 9, and the router
+dont_touch (``MACRO_DRIVERS=1``,        placement; first 18,622, end    rested (two starts without gain);
+``macro_drivers.tcl``; commit           61,137 (9 edges short); setup   stopped
+``c303fb0``, clean clone, 8 threads)    -150.6 ps after the stage's
+                                        repairs; 17,961 um2
+P. keep-outs in the band at the west    188.2 um2 kept out; first       219,904 after its first iteration,
+channel's mouths, 4 um west to 12 um    17,792, end 62,424 (61 edges    71,395 after 8; stopped
+east of the channel, 4 um deep          short); setup met
+(``MOUTH_KEEPOUT``, commit
+``e575164``, clean clone, 7 threads)
+Q. P at 4 um west, 20 um east, 5 um     320.1 um2; first 18,659, end    98,626 after 8; stopped
+deep (commit ``034c6ec``)               74,625 (51 edges short)
+R. global route layer adjustments in    end 18,438, 37,649 and 39,420;  not run
+the stage: 0.15 on M2 to M6; 0.10 on    overflow left (13,843, 39,366
+M2 and M3 with 0.25 above; 0.4 on M4    and 3,162 tracks); setup 0,
+to M6 at the west mouths alone          -73.0 and -9.5 ps
+S. a full global route after the        end 18,718, 5 edges short; the  not run
+stage's repairs, in place of the        stage stopped on the overflow
+incremental one
+S'. S, the full route allowed to end    end 18,736, no edge short;      45,503, 68,105, 29,490, 12,444,
+congested (``GROUTE_REROUTE=1``)        setup -1.1 ps                   6,655, 4,866, 4,894, 2,048, then
+                                                                        3,200 to 4,200; 4,155 when it
+                                                                        ended after 23 iterations
+T. the placement's routability aim      first 17,935, 23,067 and        not run
+at 0.9 and 0.8 of capacity, and cells   19,055; end 60,837, 65,899 and
+swelling faster (coefficient 3, up to   58,803; setup -90.0, -86.0 and
+4 times)                                -128.4 ps
+U. setup repair keeping the slew        first 20,184, 18,433 and        with S': 43,013, 69,883, 30,537,
+buffers (no buffer removal at the       19,522; end 27,914, 24,063      12,442, 6,056, then 3,400 to
+placement), adding no buffers (every    and 23,740; setup met           4,500 (3,745 after 18)
+stage), or both
+V. no netlist change inside the global  placement density 0.683; first  not run
+placement; with the pin channels        77,275 (1,738 edges short at
+closed to cells too                     the foot of the west channel,
+                                        49.0, 9.1 um), -297.5 ps;
+                                        closed: 60,453 (1,708 short),
+                                        -211.3 ps
+W. the outline at 54% (21,954.9 um2,    free area 7,530.5 um2, density  with S': the stage ended at
+139.860 um high, 339 um2 over the       0.762; first 12,820, end        22,896 tracks (3 edges short),
+limit of 21,630 um2)                    60,543 (incremental), setup     -69.1 ps; 48,595, 73,318, 35,268,
+                                        -50.6 ps                        17,057, 11,418; stopped
+======================================  ==============================  ==================================
+
+``finish_route``, the router's mending step, run on F's routed partition,
+left 5,509 markers (5,493 before). At 52% the power grid's clearance check
+stopped the outline (an M6 pair 0.34 um from a macro edge).
+
+Neither the buffers by the pins (F), nor a strong driver at the cone (O),
+nor keep-outs (P, Q) closed the west mouths, and every change to the
+placement's repairs or aims (T, U, V) left the band as full or fuller. A
+full route after the stage's repairs (S') brought the stage's end back to
+the level of release 1.2's (18,736 tracks against 17,518) and took the
+detailed route nearer release 1.2's for five iterations, but it stalled at
+about 4,000 violations. With the outline's free area 4.7% larger (W) the
+first route asked for 12,820 tracks, near release 1.2's 11,395, and the
+partition's utilization at the global route stage was 56.3%, the
+specification's figure; but the stage's repairs, from -103.2 ps on the
+first route's wires, filled it again (22,896 tracks with S'), and its
+detailed route fared worse than S' on the specification's outline. That
+outline is over the limit of 21,630 um2 and was a trial only.

@@ -80,9 +80,17 @@ layout, and the figures of the targets table are its own.
   the partition then did not converge: the run started as release 1.3's
   stood at 5,493 violations after 20 iterations at the corner of
   `u_bank1.u_ram_low` beside the west pin channel, and the further trials
-  did not close either (`runs/regfile_macro_slew.rst`, section 4). A build
-  from the current commits therefore stops in the partition's detailed
-  route or its route ECO stage.
+  did not close either (`runs/regfile_macro_slew.rst`, sections 4 and 8:
+  a strong buffer at each cone, keep-outs at the channel's mouths, the
+  placement's aims and repairs, a full global route after the repairs).
+  The limit costs about 350 um2 of standard cells (7%, mostly the
+  placement's rebuffering of the long nets into the banks) on the
+  specification's outline, whose free area for cells is 7,193 um2: the
+  placement needs a density of 0.806 where release 1.2's needed 0.739
+  (section 7). A trial outline with 4.7% more free area (21,955 um2, over
+  the 21,630 um2 limit) brought the first global route back to release
+  1.2's level. A build from the current commits therefore stops in the
+  partition's detailed route or its route ECO stage.
 - **One reference register for the port budgets.** The clock tree stage of
   each level picks the register nearest the mean clock arrival once and
   writes it to the level's `clock_reference.tcl`; every later session
@@ -173,7 +181,7 @@ holds the small hand-written bad inputs that each of the project's own
 checks is seen to fail on.
 
 Two items of the top's sign-off are beyond what the command can judge and
-stay in `signoff/pending` with reasons that begin with `tool:`; both were tried again with `signoff` 1.6d, with the same result. Each
+stay in `signoff/pending` with reasons that begin with `tool:`; both were tried again with `signoff` 1.6d, last on release 1.2's top after these commits, with the same result. Each
 `smN_` port lies on its partition pin at the die edge, so the command finds
 no buffer at the port (`port_buffers`) and no extracted wire on its net
 (`parasitics`). `make check-port-buffers-cluster` and `make timing-flat`
@@ -203,20 +211,27 @@ figures; the others follow.
   1.2's partition has 944 bank inputs over the macros' 0.227 ns at SS (worst
   0.714 ns), which sign-off now judges and fails (2,703 pins with the
   standard cells between 227 and 320 ps). Under the limit the partition's
-  detailed route has not closed: the run started as release 1.3's (commit
-  `60c5e16`) stalled at about 5,000 violations at the west pin channel's
-  mouth; trials that repaired to the cells' 320 ps before routing (the
-  placement then differed and its global route kept 29 overflowed edges),
-  that repaired on the routed partition (2,326 buffers at once, 105,031
-  violations), and that held the buffers in strips along the band (its
-  route ended at 4,004 violations with setup +71.9 ps and 40 slew
-  violators on the flow's extraction; its route ECO stage stalled at about
-  600 faulty nets) did not close either, and a west pin
-  channel widened to 9 um within the outline (the east one 7 um) lost
-  setup at the global route (-137.7 ps). Not tried: other macro
-  orientations or pin edges, repairs that size the cones' drivers first
-  (`runs/regfile_macro_slew.rst`, section 4). A build from the current
-  commits stops in the partition's detailed route or route ECO stage.
+  detailed route has not closed on the specification's outline: the run
+  started as release 1.3's (commit `60c5e16`) stalled at about 5,000
+  violations at the west pin channel's mouth. Trials that repaired to the
+  cells' 320 ps before routing, repaired on the routed partition (2,326
+  buffers at once, 105,031 violations), held the buffers in strips along
+  the band (4,004 violations, its route ECO stage stalled at about 600
+  faulty nets), widened the west channel within the outline (-137.7 ps
+  at the global route), drove each bank input from a BUFx8 at its cone
+  (50,093 violations), kept the channel's mouths free of cells (71,395),
+  changed the placement's routability aims and repairs (about 60,000
+  tracks over what the detailed route fills, against 17,518 in release
+  1.2), or routed the whole design again after the global route stage's
+  repairs (4,155 violations when its route ended) did not close either
+  (`runs/regfile_macro_slew.rst`, sections 4, 7 and 8). The limit's
+  repairs need about 350 um2 more than the 7,193 um2 that the outline
+  leaves for cells; the write data of the west banks and the read data of
+  the east banks cross the band, since the write queue stands east and
+  the crossbars west. Not tried: other macro orientations or pin edges, a
+  floorplan that brings the write queue and the crossbars to both pairs
+  of banks. A build from the current commits stops in the partition's
+  detailed route or route ECO stage.
 - **Partition utilization**: 55.5% routed in release 1.2 (pending there).
   Under the slew limit the placed partition stands at 55.9% and reaches
   59.3% at the global route stage on the same outline, above the
