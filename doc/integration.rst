@@ -307,6 +307,11 @@ met. The worst is input hold at ``sm0_wb_data[34]`` of ``u_regfile0`` at
 FF, 1.3 ps. The top's whole sign-off, which times each partition by its
 Liberty view, meets hold at every ``smN_`` port (``make signoff-cluster``).
 
+Each Liberty view is written in a session of its own corner, so the fast
+view carries the fast corner's clock-to-output. The clock port's driving
+cell in the constraints does not enter the views' arcs, which are tables
+over the clock pin's slew (``runs/flat_timing.rst``, section 7).
+
 5. Power
 ========
 

@@ -143,3 +143,22 @@ against the functional budget. That budget comes from the partition's
 common constraints, which also time the scan input pin while ``scan_en``
 is held low. The mending options in section 5 are estimates. The whole
 sign-off of either level was not run again.
+
+7. The partition's views and the clock port's driving cell
+==========================================================
+
+The partition's constraints give every input a BUFx4 driving cell
+(``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]``),
+``core_clk`` too, and a timing model written from them could fold that
+cell's delay into its arcs and hide hold at the top. On release 1.2's
+routed partition (``final.odb`` and the views' ``hwd_regfile_FF.spef`` of
+its release build) the FF view was written twice with
+``write_timing_model``, in a session of that corner alone: once under the
+release's constraints and once with the driving cell on ``[all_inputs
+-no_clocks]``. The clock arrival at the reference register
+(``u_crossbar_high.ex_opa[28]``) was 196.3 ps with the driving cell and
+182.4 ps without it, and the two views were the same byte for byte: their
+arcs are tables over the clock pin's slew, which the top reads at its own
+tree's slew. The driving cell names no library, so each corner's session
+takes it from its own corner. The constraints stay as they are.
+
