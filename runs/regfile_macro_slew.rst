@@ -398,7 +398,21 @@ W. the outline at 54% (21,954.9 um2,    free area 7,530.5 um2, density  with S':
 139.860 um high, 339 um2 over the       0.762; first 12,820, end        22,896 tracks (3 edges short),
 limit of 21,630 um2)                    60,543 (incremental), setup     -69.1 ps; 48,595, 73,318, 35,268,
                                         -50.6 ps                        17,057, 11,418; stopped
+X. S' with the west pin channel 9 um    first 16,486, end 26,047 (16     60,607, 93,825, 55,750, 32,982,
+and the east one 7 um (as M)            edges short); setup -36.7 ps    21,220, 14,003, 9,821, 10,110;
+                                                                        stopped
+Y. S' with the banks turned so that     free area 7,249.6 um2, density  not run
+u_bank0 faces the outer strip, u_bank1  0.795; first 33,313 (721 edges
+and u_bank2 share one channel in the    short at the outer strip, 8.0,
+middle and u_bank3 faces the east       99.2 um), end 35,235 (800
+edge (157.410 um wide, 45 um2 over the  short); setup -102.9 ps
+limit)
 ======================================  ==============================  ==================================
+
+With the west channel at 10 um and the east one at 6 um the clock tree
+stage found no free site for the macros' clock buffer in the east channel.
+S' with set_effort high on the detailed route alone, and S' with another
+router seed, repeated S' (3,654 after 17 iterations; 3,667 after 18).
 
 ``finish_route``, the router's mending step, run on F's routed partition,
 left 5,509 markers (5,493 before). At 52% the power grid's clearance check
@@ -406,7 +420,10 @@ stopped the outline (an M6 pair 0.34 um from a macro edge).
 
 Neither the buffers by the pins (F), nor a strong driver at the cone (O),
 nor keep-outs (P, Q) closed the west mouths, and every change to the
-placement's repairs or aims (T, U, V) left the band as full or fuller. A
+placement's repairs or aims (T, U, V) left the band as full or fuller; a
+wider west channel (X) and banks turned toward the middle (Y) moved the
+crowding, to the channel's mouth and to the outer strip, without clearing
+it. A
 full route after the stage's repairs (S') brought the stage's end back to
 the level of release 1.2's (18,736 tracks against 17,518) and took the
 detailed route nearer release 1.2's for five iterations, but it stalled at

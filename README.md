@@ -228,10 +228,13 @@ figures; the others follow.
   repairs need about 350 um2 more than the 7,193 um2 that the outline
   leaves for cells; the write data of the west banks and the read data of
   the east banks cross the band, since the write queue stands east and
-  the crossbars west. Not tried: other macro orientations or pin edges, a
-  floorplan that brings the write queue and the crossbars to both pairs
-  of banks. A build from the current commits stops in the partition's
-  detailed route or route ECO stage.
+  the crossbars west. Banks turned so that two of them share a middle
+  channel crowded the outer strip instead (721 gcell edges short). Not
+  tried: a floorplan that brings the write queue and the crossbars to
+  both pairs of banks, and a larger outline carried through the detailed
+  route without the global route stage's repairs filling it again. A build
+  from the current commits stops in the partition's detailed route or
+  route ECO stage.
 - **Partition utilization**: 55.5% routed in release 1.2 (pending there).
   Under the slew limit the placed partition stands at 55.9% and reaches
   59.3% at the global route stage on the same outline, above the
