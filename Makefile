@@ -37,6 +37,9 @@ REGFILE_NETLIST   := $(REGFILE)/synth/hwd_regfile.v
 REGFILE_CORNERS   := flow/regfile/settings.tcl flow/regfile/corners.tcl
 REGFILE_VIEWS     := $(REGFILE)/views
 ROUTE_CORES       ?= $(NUM_CORES)
+# The partition's detailed route converged at this thread count, and the
+# router repeats exactly only at a fixed one.
+REGFILE_ROUTE_CORES ?= 7
 SIGNOFF_CORES     ?= 8
 SIGNOFF_FLAGS     ?=
 STD_FLAVORS       := RVT LVT SLVT
@@ -72,13 +75,13 @@ $(REGFILE)/stamps/pdn.sha: $(REGFILE)/results/1_floorplan.odb $(REGFILE_SDC) $(R
 $(REGFILE)/stamps/scan_swap.sha: $(REGFILE)/results/2_pdn.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/scan_swap.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/place.sha: $(REGFILE)/results/3_scan.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/place.tcl \
-                            flow/regfile/bank_regions.tcl FORCE
+                            flow/regfile/bank_regions.tcl flow/regfile/macro_drivers.tcl FORCE
 	$(call write_stamp,REGION_BANKS=$(REGION_BANKS))
 $(REGFILE)/stamps/stitch.sha: $(REGFILE)/results/4_place.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/stitch.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/detail_place.sha: $(REGFILE)/results/5_stitch.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/detail_place.tcl \
-                                   flow/regfile/pin_drivers.tcl flow/regfile/macro_drivers.tcl FORCE
-	$(call write_stamp,PIN_DRIVER_ROWS=$(PIN_DRIVER_ROWS) MACRO_DRIVERS=$(MACRO_DRIVERS))
+                                   flow/regfile/pin_drivers.tcl FORCE
+	$(call write_stamp,PIN_DRIVER_ROWS=$(PIN_DRIVER_ROWS))
 $(REGFILE)/stamps/groute_trial.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGFILE_FLOW) flow/regfile/groute_trial.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/pictures.sha: $(REGFILE)/results/7_groute.def flow/regfile/pictures.tcl flow/regfile/pictures_view.tcl FORCE
@@ -88,11 +91,11 @@ $(REGFILE)/stamps/cts.sha: $(REGFILE)/results/6_detail.odb $(REGFILE_SDC) $(REGF
 	$(call write_stamp)
 $(REGFILE)/stamps/global_route.sha: $(REGFILE)/results/7_cts.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/global_route.tcl \
                                    $(GROUTE_REPAIR) FORCE
-	$(call write_stamp,GROUTE_REROUTE=$(GROUTE_REROUTE))
+	$(call write_stamp)
 $(REGFILE)/stamps/detail_route.sha: $(REGFILE)/results/8_groute.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/detail_route.tcl FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/route_eco.sha: $(REGFILE)/results/9_route.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/route_eco.tcl \
-                              flow/regfile/route_eco_checks.tcl $(ROUTE_REPAIR) FORCE
+                              flow/regfile/route_eco_checks.tcl flow/regfile/macro_drivers.tcl $(ROUTE_REPAIR) FORCE
 	$(call write_stamp)
 $(REGFILE)/stamps/final.sha: $(REGFILE)/results/9_eco.odb $(REGFILE_SDC) $(REGFILE_CORNERS) flow/regfile/final.tcl FORCE
 	$(call write_stamp)
@@ -143,11 +146,11 @@ $(REGFILE)/results/8_groute.odb: export GROUTE_REPAIR := $(GROUTE_REPAIR)
 $(REGFILE)/results/8_groute.odb: $(REGFILE)/stamps/global_route.sha
 	$(call run_layout,flow/regfile/global_route.tcl,$(REGFILE)/logs/8_groute.log)
 
-$(REGFILE)/results/9_route.odb: export ROUTE_CORES := $(ROUTE_CORES)
+$(REGFILE)/results/9_route.odb: export ROUTE_CORES := $(REGFILE_ROUTE_CORES)
 $(REGFILE)/results/9_route.odb: $(REGFILE)/stamps/detail_route.sha
 	$(call run_layout,flow/regfile/detail_route.tcl,$(REGFILE)/logs/9_route.log)
 
-$(REGFILE)/results/9_eco.odb: export ROUTE_CORES  := $(ROUTE_CORES)
+$(REGFILE)/results/9_eco.odb: export ROUTE_CORES  := $(REGFILE_ROUTE_CORES)
 $(REGFILE)/results/9_eco.odb: export ROUTE_REPAIR := $(ROUTE_REPAIR)
 $(REGFILE)/results/9_eco.odb: $(REGFILE)/stamps/route_eco.sha
 	$(call run_layout,flow/regfile/route_eco.tcl,$(REGFILE)/logs/9_eco.log)

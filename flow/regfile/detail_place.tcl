@@ -10,8 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
-source flow/regfile/macro_drivers.tcl
-insert_macro_drivers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps

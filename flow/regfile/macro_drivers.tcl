@@ -1,112 +1,109 @@
 # ==========================================================================
-# macro_drivers.tcl  One strong buffer at the driver of each bank input
+# macro_drivers.tcl  Bank input nets held, with strong drivers
 # ==========================================================================
-# Sourced by detail_place.tcl before its repairs.
+# Sourced by place.tcl around its global placement, and by route_eco.tcl.
 #
-# Each write-data bit of a bank comes from a cone (NAND2x1 of two OA332x1)
-# whose 13 inputs are the six data registers shared by the same bit of all
-# four banks and seven selects of about 256 loads each, so the placer keeps
-# the cone by its registers, 100 to 112 um from the west banks' pins. Left
-# to the repairs, the 227 ps limit on the macro inputs put a buffer on each
-# such net about 38 um from its pin, at the mouth of the west pin channel,
-# where the detailed route did not converge (5,493 violations after 20
-# iterations); a fence that brought the cones to their banks sent their 13
-# inputs across the band instead and overflowed the global route.
+# Each write-data bit of a bank comes from a cone (NAND2 of two OA332)
+# whose inputs are the six data registers shared by the same bit of all
+# four banks, so the cone stays by its registers, 100 to 112 um from the
+# west banks' pins. Left to the repairs, the 227 ps limit on the macro
+# inputs put one or two buffers on each such net at the mouths of the west
+# pin channel, and the detailed route never converged there.
 #
-# The wire alone does not break the limit: on release 1.2's placement the
-# estimate put the worst west-bank input at 410 ps behind its NAND2x1, and
-# at 166 ps with a BUFx8 placed at that NAND (BUFx12f: 158 ps), 27% under
-# the limit, which covers the 21% that sign-off's extraction read above the
-# estimate. So each net into a bank's data, address and enable inputs whose
-# estimated slew at a bank pin is above the limit less the flow's 20% margin
-# (182 ps) gets one such buffer where its driver stands, and keeps the
-# topology of release 1.2's routes. The buffers are dont_touch, so that later repairs
-# neither size them down nor take them out to buffer the net anew; hold
-# repair still pads the nets behind them at the pins.
-#
-# The layout leaves the step off; MACRO_DRIVERS=1 runs the trial that
-# runs/regfile_macro_slew.rst records. On the stitched placement, where the
-# step runs, 576 of the 2,112 nets were estimated over 182 ps. The repairs
-# that followed rebuffered the others with small inverters (a NAND2x1, an
-# INVx2 and an INVx1 into u_bank0.u_ram_high wd_in[62]), the global route
-# stage ended at -150.6 ps after its repairs, and its detailed route at
-# 50,093 violations after 9 iterations.
+# The wire alone does not break the limit: a strong buffer at the cone
+# drives 110 um within it. So the bank input nets are held (dont_touch)
+# from the global placement's repair, which then only sizes their drivers,
+# and after the global placement each net estimated above
+# macro_driver_slew_ps gets one buffer where its driver stands. The
+# routes keep the topology that release 1.2's did. The nets stay held up
+# to the route ECO stage, which repairs on the extracted wires whatever
+# is still over the limit.
 
-set macro_driver_cell BUFx8_ASAP7_75t_R
-set macro_driver_slew_ps [expr {227.0 * 0.8}]
-
-proc insert_macro_drivers {} {
-    global macro_master macro_driver_cell macro_driver_slew_ps reports_dir
-    if {![info exists ::env(MACRO_DRIVERS)] || $::env(MACRO_DRIVERS) ne "1"} {
-        puts "macro drivers: none"
-        return
-    }
-    estimate_parasitics -placement
+# Bank input nets with a cell driver
+proc macro_input_nets {} {
+    global macro_master
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set seen {}
-    set inserted 0
-    set skipped_ports 0
-    set skipped_strong 0
-    set skipped_fast 0
+    set nets {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $macro_master} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
             if {![regexp {^(wd_in|addr_in|we_in|ce_in)} [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 error "[$inst getName]/[[$iterm getMTerm] getName] has no net"
             }
-            set name [$net getName]
-            if {[dict exists $seen $name]} continue
-            dict set seen $name 1
-            set worst 0.0
-            foreach other [$net getITerms] {
-                if {![[[$other getInst] getMaster] isBlock]} continue
-                set slew [get_property [get_pins [$other getName]] slew_max]
-                if {$slew > $worst} { set worst $slew }
-            }
-            if {$worst <= $macro_driver_slew_ps} {
-                incr skipped_fast
-                continue
-            }
-            if {[llength [$net getBTerms]] > 0} {
-                incr skipped_ports
-                continue
-            }
-            set drivers {}
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { lappend drivers $other }
-            }
-            if {[llength $drivers] != 1} {
-                error "net $name into [$inst getName] has [llength $drivers] drivers"
-            }
-            set driver [lindex $drivers 0]
-            set master [[$driver getInst] getMaster]
-            if {[regexp {^BUFx(8|1[026]f?|24)_} [$master getName]]} {
-                incr skipped_strong
-                continue
-            }
-            set box [[$driver getInst] getBBox]
-            set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-            set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-            set buffer [insert_buffer -buffer_cell $macro_driver_cell -net [get_nets $name] \
-                            -location [list $x $y] -buffer_name macro_drv -net_name macro_drv]
-            set_dont_touch $buffer
-            incr inserted
+            if {[llength [$net getBTerms]] > 0} continue
+            dict set nets [$net getName] 1
         }
     }
-    if {$inserted == 0} {
-        error "no bank input net got a driver buffer"
+    if {[dict size $nets] == 0} {
+        error "no bank input net found"
     }
+    dict keys $nets
+}
+
+proc hold_macro_nets {} {
+    set names [macro_input_nets]
+    foreach name $names { set_dont_touch [get_nets $name] }
+    puts "macro drivers: [llength $names] bank input nets held"
+}
+
+proc release_macro_nets {} {
+    set names [macro_input_nets]
+    foreach name $names { unset_dont_touch [get_nets $name] }
+    puts "macro drivers: [llength $names] bank input nets released"
+}
+
+proc insert_macro_drivers {} {
+    global macro_master macro_driver_cell macro_driver_slew_ps reports_dir
+    release_macro_nets
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set seen {}
+    set inserted 0
+    set fast 0
+    set strong 0
+    foreach name [macro_input_nets] {
+        set net [$block findNet $name]
+        set drivers {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {[llength $drivers] != 1} {
+            error "net $name has [llength $drivers] drivers"
+        }
+        if {$worst <= $macro_driver_slew_ps} {
+            incr fast
+            continue
+        }
+        set driver [lindex $drivers 0]
+        if {[regexp {^BUFx(8|1[026]f?|24)_} [[[$driver getInst] getMaster] getName]]} {
+            incr strong
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        if {!$found} {
+            error "driver of net $name has no place"
+        }
+        set buffer [insert_buffer -buffer_cell $macro_driver_cell -net [get_nets $name] \
+                        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                        -buffer_name macro_drv -net_name macro_drv]
+        set_dont_touch $buffer
+        incr inserted
+    }
+    hold_macro_nets
+
     set report [open $reports_dir/macro_drivers.rpt w]
-    puts $report [format "%-34s %6d" "bank input nets" [dict size $seen]]
-    puts $report [format "%-34s %6d" "driver buffers ($macro_driver_cell)" $inserted]
-    puts $report [format "%-34s %6d" "estimated at or under [format %.0f $macro_driver_slew_ps] ps" $skipped_fast]
-    puts $report [format "%-34s %6d" "driven from a port" $skipped_ports]
-    puts $report [format "%-34s %6d" "already a strong buffer" $skipped_strong]
+    puts $report [format "%-40s %6d" "bank input nets" [expr {$inserted + $fast + $strong}]]
+    puts $report [format "%-40s %6d" "buffered ($macro_driver_cell)" $inserted]
+    puts $report [format "%-40s %6d" "estimated at or under [format %.0f $macro_driver_slew_ps] ps" $fast]
+    puts $report [format "%-40s %6d" "already a strong buffer" $strong]
     close $report
-    puts "macro drivers: $inserted buffers on [dict size $seen] bank input nets"
+    puts "macro drivers: $inserted buffers"
 }

@@ -8,9 +8,12 @@ open_stage 3_scan
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/regfile/bank_regions.tcl
+source flow/regfile/macro_drivers.tcl
+hold_macro_nets
 
 global_placement -timing_driven -routability_driven -density $place_density \
                  -pad_left $place_padding_sites -pad_right $place_padding_sites
+insert_macro_drivers
 
 # --------------------------------------------------------------------------
 # Checks

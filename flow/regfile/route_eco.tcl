@@ -32,6 +32,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(ROUTE_CORES)
 source flow/regfile/route_eco_checks.tcl
+source flow/regfile/macro_drivers.tcl
+release_macro_nets
 
 # --------------------------------------------------------------------------
 # Settings of this stage

@@ -30,8 +30,11 @@ set target_utilization   0.56
 set growth_allowance     0.185
 
 set outer_strip_um       7.5
-# Pin channels of the west and the east pair
-set pin_channel_um       {8.0 8.0}
+# Pin channels of the west and the east pair. The west channel carries the
+# write data from the far side of the band as well as the read data, and
+# at 8 um each its detailed route stalled at about 2,500 violations; at
+# 9 um and 7 um the outline is unchanged.
+set pin_channel_um       {9.0 7.0}
 # The halo keeps cells 2.7 um off the macros' pin and back edges, where
 # every M4 track carries a pin. At 1.08 um the routes overflowed along
 # those edges. The edges that face the band keep 0.54 um, so that the band
@@ -145,6 +148,12 @@ set region_density       0.50
 # One site of padding each side of a cell gives the pins of dense logic
 # room to be reached. Two sites spread the cells too far.
 set place_padding_sites  1
+# Drivers of the bank inputs (macro_drivers.tcl). Nets estimated above
+# 120 ps after the global placement get a buffer at their driver. SLVT
+# gives the strongest drive for the footprint, and 953 of them are under
+# 3% of the cells.
+set macro_driver_cell    BUFx8_ASAP7_75t_SL
+set macro_driver_slew_ps 120.0
 set signal_layers        M2-M6
 set clock_layers         M4-M6
 set setup_margin_ps      10
