@@ -204,6 +204,13 @@ report-pin-hpwl-regfile: $(HPWL_DEF) scripts/macro_pin_hpwl.tcl
 	    || { tail -20 $(REGFILE)/logs/macro_pin_hpwl.log; exit 1; }
 	@cat $(REGFILE)/reports/macro_pin_hpwl.rpt
 
+# Bank input slews on the global routes, before any detailed route
+.PHONY: report-macro-slew-groute-regfile
+report-macro-slew-groute-regfile: $(REGFILE)/reports/macro_slew_groute.rpt
+	@cat $<
+$(REGFILE)/reports/macro_slew_groute.rpt: $(REGFILE)/results/8_groute.odb flow/regfile/macro_slew_estimate.tcl
+	$(call run_layout,flow/regfile/macro_slew_estimate.tcl,$(REGFILE)/logs/macro_slew_groute.log)
+
 runs/pictures/regfile_routed.png: $(REGFILE)/stamps/routed_picture.sha
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(REGFILE)/results REPORTS_DIR=$(abspath $(REGFILE)/reports) \
 	    openroad -threads $(NUM_CORES) -exit flow/regfile/routed_picture.tcl > $(REGFILE)/logs/routed_picture.log 2>&1 \
