@@ -24,3 +24,7 @@ write_verilog $results_dir/final.v
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 prepare_timing
 report_stage route
+
+# Picked again on the extracted layout for every session after it, as in
+# the partition's final stage
+write_clock_reference $results_dir/clock_reference.tcl {core_clk axi_clk sns_ref_clk} flow/cluster/final.tcl

@@ -48,3 +48,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 report_stage final
+
+# The clock tree stage's reference register served the layout's sessions.
+# Between that tree's estimate and the extracted wires the mean arrival
+# moved (6.9 ps in release 1.3's layout, which failed sign-off's budget
+# check), so the register is picked again here, once, on the extracted
+# layout, and every session after the layout reads it: views, hand-off
+# and sign-off.
+write_clock_reference $results_dir/clock_reference.tcl core_clk flow/regfile/final.tcl
