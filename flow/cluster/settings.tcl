@@ -34,7 +34,10 @@ set dont_use_cells {
 set spine_width_um       42.768
 # The channel between stacked partitions carries only the top's power. At
 # 5 um it rounded up to 5.148 um, and the die 0.07% over its outline goal.
-set channel_target_um    4.9
+# The partition's 9 um and 7 um pin channels made it one site wider
+# (157.032 um), and at 4.9 um the die came to 100,102 um2, over the
+# 100,100 um2 goal, so the channel gives up one row of the die's height.
+set channel_target_um    4.7
 set channel_limit_um     10.0
 set pin_channel_um       10.0
 set macro_halo_um        1.08
