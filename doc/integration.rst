@@ -436,8 +436,9 @@ sensor halo                            5 um around the sensor, no cells and no
                                        to M7.
 attribute-buffer pin channels          10 um between each facing pair of
                                        macros, kept free by placement blockages
-partition pin channels                 8 um between each facing pair of bank
-                                       macros, at most 15% cells
+partition pin channels                 9 um (west pair) and 7 um (east pair)
+                                       between facing bank macros, at most
+                                       15% cells
 partition macro halo                   2.7 um off each bank macro's pin edge
 channel between stacked partitions     4.956 um, top power only
 spine M6 straps                        stop 1.2 um short of each partition's

@@ -240,7 +240,9 @@ south edge mirrored about the x axis (R180, MX, R180, MX), so that their pins
 lie next to the band too, and not at the die's edge, from where every escape
 wire ran the macro's full height along its pin channel. The south row stands
 0.024 um off the die edge, which keeps the mirrored pins on the M4 tracks.
-Each row is two facing pairs with an 8 um pin channel in each pair. A
+Each row is two facing pairs with a pin channel in each pair, 9 um in the
+west pair and 7 um in the east one: the west channel also takes the write
+data that cross the band from the registers by the east edge. A
 7.5 um strip along the outer edge holds the ``ex_`` and ``wb_``
 registers, because the macros block M1 to M4 over their whole footprint and
 the 470 ps edge budget wants these registers at the pins. The two pairs of a
@@ -248,6 +250,15 @@ row stand 0.432 um apart, because abutted macros break spacing between their
 own obstructions. Macros are never turned by 90 degrees. A 2.7 um halo keeps
 cells off the macros' pin and back edges, and 0.54 um off the edges that
 face the band.
+
+The bank macros characterize their inputs up to 227 ps, and both levels'
+constraints hold ``core_clk`` to that slew. The write data of every bank
+come from cones that stay beside the write queue's registers near the east
+edge, 100 to 116 um from the west banks' pins. Those nets are kept whole:
+repair does not buffer them before the route ECO stage, their drivers are
+sized, and each one estimated over 120 ps after global placement gets a
+BUFx8 in SLVT at its driver, so that no repair buffer gathers at the mouths
+of the west pin channel.
 
 Collectors, scoreboard and selector fill the band between the rows, with the
 lanes 0 to 7 logic on its south side. The ``ex_``, ``wb_`` and ``seq_`` pins

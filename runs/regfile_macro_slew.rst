@@ -434,3 +434,107 @@ specification's figure; but the stage's repairs, from -103.2 ps on the
 first route's wires, filled it again (22,896 tracks with S'), and its
 detailed route fared worse than S' on the specification's outline. That
 outline is over the limit of 21,630 um2 and was a trial only.
+
+9. Strong drivers at the cones, held nets
+=========================================
+
+Every trial above that buffered the nets into the west banks near their
+banks stalled at the west pin channel, and section 7 showed that the
+placement's repair spent most of its added area on those nets. The
+estimate on a trial's global placement also showed why the placer's repair
+had buffered them: the cone's NAND2 drives 110 um within 227 ps only when
+it is strong. With the bank input nets held from the global placement's
+repair (dont_touch on the nets, not on their drivers), the repair sized
+the cones' NAND2x1 to NAND2x2 in LVT and SLVT, and a 110 um net into
+``u_bank0.u_ram_high`` ``wd_in[61]`` (27.8 fF) was estimated at 181 ps.
+So the nets now keep release 1.2's topology, from the cones by their
+registers straight into the channel, and only their drivers change.
+
+Each trial below ran from the synthesized netlist through the global route
+stage at 4 threads (about two minutes). "First" and "end" are the router's
+count of tracks over 115% of what the detailed route fills (GRT-9012)
+after the stage's first route and at its end, setup is at SS with the test
+inputs free, and the bank input slews are those of the global routes
+(``make report-macro-slew-groute-regfile``, which also counts the pins over
+188 ps, the limit less sign-off's extraction excess of up to 21%).
+
+======================================  ========================  ==========================
+Trial                                   Global route stage        Bank inputs (2,112)
+======================================  ========================  ==========================
+Z1. nets held in the global placement   first 20,121, end         --
+alone, BUFx8 at the driver over 182 ps  23,571; setup -89.3 ps
+(130 nets), then released               (later repairs put
+                                        inverter pairs on them)
+Z2. Z1, the nets held up to the route   first 14,578, end         258 over 227 ps, worst
+ECO stage                               19,488; setup +31.3 ps    312.7 ps
+Z3. Z2, a buffer at the driver of each  first 13,431, end         15 over 227 ps, 131 over
+net over 120 ps: BUFx8 SLVT (953)       16,683; setup +78.7 ps    182 ps, worst 294.7 ps
+Z3 with BUFx12f SLVT                    first 13,587, end         14 over, worst 296.5 ps
+                                        19,592; +34.8 ps
+Z4. Z3, nets over 100 um (721) with     first 17,825, end         none over, worst 217.8 ps
+their buffer 45% of the way along the   21,477; +75.9 ps
+band (BUFx6f SLVT: 18,436, 24,825)
+Z4 at 120 um (329 nets) and 135 um      first 16,638 and 15,225,  5 and 18 over, worst 269.4
+(76 nets)                               end 21,637 and 19,180     and 493.3 ps
+Z5. Z3, the buffer at the driver pin    first 14,593, end         --
+(the committed form)                    17,799; +67.2 ps
+Z6. Z5 with a full global route after   end 14,127; +56.6 ps      7 over, worst 436.2 ps
+the stage's repairs (S')
+Z7. Z5 with the west pin channel 9 um   first 12,010, end         16 over, worst 255.7 ps
+and the east one 7 um                   14,975; +52.7 ps
+Z8. Z7 with S' (the flow of commit      first 12,010, end 14,975  8 over 227 ps, 78 over
+``4784340``)                            and 11,233 after the      188 ps, worst 276.2 ps
+                                        full route; +32.8 ps      (``u_bank1.u_ram_low``
+                                                                  ``wd_in[177]``)
+======================================  ========================  ==========================
+
+Buffers along the band (Z4) met the limit on the global routes but put a
+column of 300 to 700 buffers into the middle of the band, and its
+estimate rose again. Buffers at the drivers (Z3, Z5) gave the lowest
+figures of any trial on the specification's outline, below release 1.2's
+17,518.
+
+Detailed routes, at 7 threads (release 1.2's: 43,452, 51,933, 27,297,
+10,271, 5,282, 2,975, 1,716, 1,187 over its first eight iterations, 42 at
+its end):
+
+======================================  ============================================================
+Trial                                   Detailed route
+======================================  ============================================================
+Z5                                      35,219, 40,733, 15,485, 6,778, 5,317, 3,670, 3,275, then
+                                        2,400 to 2,800 up to iteration 18; stopped. 2,674 in the
+                                        last report, most in the west channel's mouths
+                                        (x 40 to 60 um, y 40 to 50 and 80 to 90 um)
+Z7                                      34,240, 41,486, 11,250, 3,939, 3,041, 1,729, 1,194, 852;
+                                        stopped for Z8
+Z8                                      31,659, 37,383, 6,781, 2,533, 2,000, 889, 603, 494, 233,
+                                        265, 141, then 71 to 106; 150 left after 18 iterations
+                                        (22 minutes), 30 of them at (50, 50) um and 26 at (40, 80)
+======================================  ============================================================
+
+Z8's route ECO stage released the held nets and repaired on its
+extracted wires:
+
+==============================  ==========  ==========  =====================
+Point                           Setup (SS)  Hold (FF)   Slew violators
+==============================  ==========  ==========  =====================
+before the first round          +30.5 ps    +7.9 ps     108
+after round 2 (80 faulty nets   -65.8 ps    +8.0 ps     30
+routed again)
+after round 3 (repair)          +70.7 ps    +8.0 ps     0
+==============================  ==========  ==========  =====================
+
+It ended with no router fault after three rounds, one of them a repair,
+and no electrical violator on the flow's extraction. The route stage's
+setup is the flow's estimate, which reads about 25 ps later than sign-off.
+
+The drivers stay where release 1.2's stood: the half-perimeter of the
+west banks' write data is 106.9 to 116.3 um on Z8's detailed placement
+(``make report-pin-hpwl-regfile``), against 107.4 to 116.7 um in release
+1.2 and 35.3 to 41.2 um in F. This departs from bringing the drivers to
+their banks: every trial that did so (A, F, K, O) stalled in the west
+channel's mouths, and the limit is met here by the strength of the driver
+at the cone instead. The picture of Z8's placement with the west banks'
+drivers highlighted is ``runs/pictures/regfile_write_drivers_1.3.png``
+(``make driver-picture-regfile
+DRIVER_PICTURE=runs/pictures/regfile_write_drivers_1.3.png``).
