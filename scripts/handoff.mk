@@ -204,7 +204,10 @@ REGFILE_HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/hwd
 CLUSTER_FLOW_TIMING     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/hwd_cluster.$(mode).flow.rpt)
 CLUSTER_HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/hwd_cluster.$(mode).handoff.rpt)
 
+# The flow's SDC reads the level's reference register from the generated
+# reference file, so its timing is redone whenever that file is written.
 $(REGFILE_FLOW_TIMING): $(HANDOFF_CHECKS)/hwd_regfile.%.flow.rpt: sdc/hwd_regfile.%.sdc sdc/hwd_regfile.common.sdc \
+                                                                  $(REGFILE)/results/clock_reference.tcl \
                                                                   $(REGFILE_TIMING_INPUTS)
 	@mkdir -p $(@D)
 	@$(call run_handoff_timing,hwd_regfile,$(REGFILE_HANDOFF)/hwd_regfile.v,$<,$(REGFILE_HANDOFF)/hwd_regfile_SS.spef,$(REGFILE_HANDOFF)/hwd_regfile_FF.spef,$(REGFILE_TIMING_LEFS),,$@)
@@ -215,6 +218,7 @@ $(REGFILE_HANDOFF_TIMING): $(HANDOFF_CHECKS)/hwd_regfile.%.handoff.rpt: $(REGFIL
 	@$(call run_handoff_timing,hwd_regfile,$(REGFILE_HANDOFF)/hwd_regfile.v,$<,$(REGFILE_HANDOFF)/hwd_regfile_SS.spef,$(REGFILE_HANDOFF)/hwd_regfile_FF.spef,$(REGFILE_TIMING_LEFS),,$@)
 
 $(CLUSTER_FLOW_TIMING): $(HANDOFF_CHECKS)/hwd_cluster.%.flow.rpt: sdc/hwd_cluster.%.sdc sdc/hwd_cluster.common.sdc \
+                                                                  $(CLUSTER)/results/clock_reference.tcl \
                                                                   $(CLUSTER_TIMING_INPUTS)
 	@mkdir -p $(@D)
 	@$(call run_handoff_timing,hwd_cluster,$(CLUSTER_HANDOFF)/hwd_cluster.v,$<,$(CLUSTER_HANDOFF)/hwd_cluster_SS.spef,$(CLUSTER_HANDOFF)/hwd_cluster_FF.spef,$(CLUSTER_TIMING_LEFS),$(REGFILE_HANDOFF)/hwd_regfile_,$@)
