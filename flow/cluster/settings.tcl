@@ -30,14 +30,15 @@ set dont_use_cells {
 # At 32.4 um, with 3.6 um strips and an 8 um pin channel, the spine's
 # vertical layers ran out in detailed routing (89 violations in the strips
 # and the pin channel, 121% of the routable tracks at the tightest spot).
-# The width is a whole number of the macros' 0.432 um step.
-set spine_width_um       42.768
+# With the partitions 157.032 um wide (their 9 um and 7 um pin channels)
+# the spine gives up two sites, so that the die and the spine's middle
+# stay where they were. One site wider, the die came to 100,102 um2, over
+# its goal, and the static VSS drop at the attribute buffers rose from
+# 1.62% to 2.08%.
+set spine_width_um       42.660
 # The channel between stacked partitions carries only the top's power. At
 # 5 um it rounded up to 5.148 um, and the die 0.07% over its outline goal.
-# The partition's 9 um and 7 um pin channels made it one site wider
-# (157.032 um), and at 4.9 um the die came to 100,102 um2, over the
-# 100,100 um2 goal, so the channel gives up one row of the die's height.
-set channel_target_um    4.7
+set channel_target_um    4.9
 set channel_limit_um     10.0
 set pin_channel_um       10.0
 set macro_halo_um        1.08
