@@ -41,8 +41,8 @@ The main figures of the block are listed below.
 Item                            Value                   Run
 ==============================  ======================  =================================
 Die                             356.724 x 280.530 um    ``make final-cluster``
-Partition copy                  156.978 x 137.700 um    ``make final-cluster``
-Spine width                     42.768 um               ``make final-cluster``
+Partition copy                  157.032 x 137.700 um    ``make final-cluster``
+Spine width                     42.660 um               ``make final-cluster``
 Channel between partitions      4.956 um                ``make check-layout-cluster``
 ``smN_`` ports                  6,476, 1,619 per copy   ``make check-layout-cluster``
 South-edge ports                448                     ``make final-cluster``

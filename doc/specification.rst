@@ -224,8 +224,10 @@ growth. The standard-cell area of 3,786 um2 and the 426 um2 of the scan swap
 grow by 18.5% through port buffers, timing repair, the clock tree and hold
 repair, and with the taps they are to fill the specification's 56% of the
 core less the macros. The north row then steps up onto its placement step,
-which gives a core of 156.978 x 137.700 um (21,616 um2), within the
-21,630 um2 that 56% of the frozen RTL's first routed cells gives. The routed
+which gave a core of 156.978 x 137.700 um (21,616 um2), within the
+21,630 um2 that 56% of the frozen RTL's first routed cells gives. The
+9 um and 7 um pin channels of release 1.3 make it one site wider,
+157.032 x 137.700 um (21,623 um2). The routed
 partition of release 1.0 fills 55.6% (``runs/release.rst``), and the miss
 of 0.4 points stands in the pending list; a third outline at 56%, derived
 from the routed cells, did not route (``runs/regfile_closure.rst``,
@@ -290,7 +292,9 @@ placed in R0, ``u_regfile2`` (south-east) and ``u_regfile3`` (north-east) in MY.
 The partitions' outer edges form the die's west and east edges, and each
 ``smN_`` port lies on its partition pin at that edge.
 
-The spine is 42.768 um wide, a whole number of the macros' 0.432 um step.
+The spine is 42.660 um wide. It was 42.768 um, a whole number of the
+macros' 0.432 um step, until the partitions grew by one site; it gave up
+two sites so that the die and the spine's middle stay where they were.
 Each type's four attribute-buffer macros stand as two facing pairs with a
 10 um pin channel, 26.7 um wide, which leaves a strip of about 8 um on each
 side for rows and for the wires to the partition pins. Global placement
@@ -314,8 +318,8 @@ placement step and keeps the die within the specification's 100,100 um2.
 ==========================  ===================
 Item                        Value
 ==========================  ===================
-Partition                   156.978 x 137.700 um
-Spine width                 42.768 um
+Partition                   157.032 x 137.700 um
+Spine width                 42.660 um
 Channel between partitions  4.956 um
 Die                         356.724 x 280.530 um (100,072 um2)
 Aspect                      1.272

@@ -45,5 +45,7 @@ Run                            Stage       WNS     TNS     Hold    Overflow    D
 ``regfile_macro_slew`` (S')    route       -1.1    -1.1    --      0 edges     4,155   21,616 um2 core, ended
 ``regfile_macro_slew`` (W)     route       -69.1   -540.0  --      3 edges     11,418  21,955 um2 core, stopped
 ``regfile_macro_slew`` (Z5)    route       +67.2   0       --      0 edges     2,694   21,616 um2 core, stopped
-``regfile_macro_slew`` (Z8)    route ECO   +70.7   0       +8.0    0 edges     0       21,616 um2 core
+``regfile_macro_slew`` (Z8)    route ECO   +70.7   0       +8.0    0 edges     0       21,623 um2 core
+``release`` 1.3 (partition)    sign-off    +88.1   0       +7.7    0 edges     0       21,623 um2 core, 57.9%
+``release`` 1.3 (top)          sign-off    +85.8   0       +10.8   0 edges     0       100,072 um2 die
 =============================  ==========  ======  ======  ======  ==========  ======  =========================
