@@ -47,12 +47,6 @@ proc prepare_timing {} {
     set_input_delay -clock sns_ref_clk -add_delay -min 0   $test_inputs
     set_false_path -from [get_clocks {core_clk axi_clk}] -through $test_inputs -to [get_clocks sns_ref_clk]
     set_false_path -from [get_clocks sns_ref_clk] -through $test_inputs -to [get_clocks {core_clk axi_clk}]
-
-    # The timer starts no path at a pin without an arc, so the sensor's
-    # droop alert gets a zero arrival here, and no hold check, which the
-    # synchronizer makes needless.
-    set_input_delay -clock core_clk 0 [get_pins u_sensor/droop_alert]
-    set_false_path -hold -from [get_pins u_sensor/droop_alert]
 }
 
 # The latest clock tree path of a pin in a timing view, in the view's time

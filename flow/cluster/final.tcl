@@ -3,6 +3,10 @@
 # ==========================================================================
 
 source flow/cluster/settings.tcl
+# The stage ends by picking the port budgets' reference register, and
+# sign-off checks the budgets at the typical corner as well as the slow
+# and fast ones, so the pick weighs all three.
+set timing_corners {slow SS typical TT fast FF}
 source flow/cluster/corners.tcl
 set ::clock_tree_built 1
 open_stage 9_eco

@@ -36,11 +36,6 @@ proc prepare_timing {} {
     set_input_delay -clock sns_ref_clk -add_delay -min 0   $test_inputs
     set_false_path -from [get_clocks {core_clk axi_clk}] -through $test_inputs -to [get_clocks sns_ref_clk]
     set_false_path -from [get_clocks sns_ref_clk] -through $test_inputs -to [get_clocks {core_clk axi_clk}]
-
-    # The flow's timer starts no path at a pin without an arc, so the
-    # sensor's droop alert gets a zero arrival here. Sign-off starts its
-    # bounded path from the set_max_delay alone.
-    set_input_delay -clock core_clk 0 [get_pins u_sensor/droop_alert]
 }
 
 proc open_stage {name} {
