@@ -142,17 +142,15 @@ set_false_path -hold -from [get_ports sns_rst_n]
 # first stage of the core-domain synchronizer. Its wire is bounded to one
 # core period, so that this cycle and three core edges for the synchronizer
 # keep the alert-to-halt time within four core cycles (block specification
-# 4.4). The sensor's Liberty gives the pin no arc, and the timer starts no
-# path at a pin without an arc or an arrival: the pin therefore gets a zero
-# arrival against core_clk, which makes the wire a timed path into the first
-# stage.
-set_input_delay -clock core_clk 0 [get_pins u_sensor/droop_alert]
-# The bound counts the wire alone, since the alert has no clock: one core
-# period, clock latency ignored, less the first stage's setup.
-set_max_delay 1176 -ignore_clock_latency -through [get_pins u_sensor/droop_alert] \
+# 4.4). The bound counts the wire alone, since the alert has no clock: one
+# core period, clock latency ignored, less the first stage's setup. The
+# sensor's Liberty gives the pin no arc, so the timer warns that the pin is
+# no start point of its own (STA-1554), and starts the bounded path there
+# all the same, in its "path delay" group; an input delay on the pin would
+# replace the paths that reach it. With no arrival at the pin there is no
+# hold check to remove.
+set_max_delay 1176 -ignore_clock_latency -from [get_pins u_sensor/droop_alert] \
               -to [get_pins u_ctrl.u_droop_sync.stage_first*/D]
-# no hold check, since the synchronizer takes any arrival
-set_false_path -hold -through [get_pins u_sensor/droop_alert]
 
 # --------------------------------------------------------------------------
 # Crossings between sns_ref_clk and axi_clk
