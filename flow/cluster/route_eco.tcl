@@ -1,12 +1,20 @@
 # ==========================================================================
-# route_eco.tcl  Reroute of the top's nets left faulty by the router
+# route_eco.tcl  Slew repair and reroute of the routed top
 # ==========================================================================
-# The detailed route of the top can end with a few dozen faults along the
-# eastern attribute-buffer macros' pin edge and at the partitions' inner
-# pins. Each round takes the signal nets that the router's check and the
-# wiring check name, removes their wires, routes them again globally and
-# in detail, and checks again. A fault left after the last round stops
-# the flow.
+# The global route stage repairs slew before hold, so a hold delay cell
+# that the hold repair puts at the far end of a long net is first timed on
+# extracted wires here: an HB1xp67 driving 77.6 um to the hold cell before
+# u_spine.g_bus[3].u_bus.partition_ready read 0.240 ns at SS against the
+# 0.227 ns limit at sign-off. The stage therefore extracts the routed top
+# first and, where a slew or capacitance limit fails, repairs the design
+# on the extracted wires, legalizes and routes the changes.
+#
+# The detailed route of the top can also end with a few dozen faults along
+# the eastern attribute-buffer macros' pin edge and at the partitions'
+# inner pins. Each round takes the signal nets that the router's check and
+# the wiring check name, removes their wires, routes them again globally
+# and in detail, and checks again. A fault or a slew or capacitance
+# violator left after the last round stops the flow.
 
 source flow/cluster/settings.tcl
 source flow/cluster/corners.tcl
@@ -71,6 +79,49 @@ proc checked_nets {report} {
     return $nets
 }
 
+# --------------------------------------------------------------------------
+# Slew and capacitance on extracted wires
+# --------------------------------------------------------------------------
+# Percent of each slew limit kept in hand by the design repair, since the
+# flow's extraction and sign-off's differ by a few ps.
+set eco_slew_margin_pct 5
+
+proc extract {} {
+    global platform_dir
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+proc violators {kind} {
+    with_output_to_variable text { report_check_types -$kind -violators -digits 1 }
+    return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+proc electrical {label} {
+    extract
+    set slew [violators max_slew]
+    set cap  [violators max_capacitance]
+    puts [format "route ECO %s: setup %+.1f ps (slow), hold %+.1f ps (fast), %d slew and %d capacitance violators on extracted wires" \
+              $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] $slew $cap]
+    return [expr {$slew + $cap}]
+}
+
+if {[electrical "before the first round"]} {
+    puts "route ECO: design repair of slew and capacitance on extracted wires"
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin_pct
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_routing_layer \
+                   -top_routing_layer $top_routing_layer \
+                   -droute_time_limit $route_time_limit_s \
+                   -output_drc $reports_dir/route_eco_design.drc \
+                   -verbose 1
+}
+
+# --------------------------------------------------------------------------
+# Router faults
+# --------------------------------------------------------------------------
 set nets [checked_nets $reports_dir/route_eco_0.rpt]
 for {set round 1} {$round <= $route_eco_rounds && [llength $nets]} {incr round} {
     puts "route ECO round $round: [llength $nets] nets"
@@ -86,9 +137,12 @@ for {set round 1} {$round <= $route_eco_rounds && [llength $nets]} {incr round} 
                    -verbose 1
     set nets [checked_nets $reports_dir/route_eco_$round.rpt]
 }
-if {[llength $nets]} {
+check_placement -verbose
+set left [electrical "after the last round"]
+if {[llength $nets] || $left} {
     write_db  $results_dir/9_eco_failed.odb
     write_def $results_dir/9_eco_failed.def
-    error "the route ECO stage leaves [llength $nets] nets at faults"
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    error "the route ECO stage leaves [llength $nets] nets at faults and $left slew or capacitance violators"
 }
 save_stage 9_eco
