@@ -47,6 +47,15 @@ proc prepare_timing {} {
     set_input_delay -clock sns_ref_clk -add_delay -min 0   $test_inputs
     set_false_path -from [get_clocks {core_clk axi_clk}] -through $test_inputs -to [get_clocks sns_ref_clk]
     set_false_path -from [get_clocks sns_ref_clk] -through $test_inputs -to [get_clocks {core_clk axi_clk}]
+
+    # The SDC's bound times the droop alert's wire from the sensor's pin,
+    # which has no arc and no arrival, so the timer's check of
+    # unconstrained endpoints still counts the synchronizer's first stage,
+    # and the stitch stage stops on that. The layout's sessions therefore
+    # give the pin a zero arrival, and no hold check, which the
+    # synchronizer makes needless; the bound itself stays the SDC's.
+    set_input_delay -clock core_clk 0 [get_pins u_sensor/droop_alert]
+    set_false_path -hold -from [get_pins u_sensor/droop_alert]
 }
 
 # The latest clock tree path of a pin in a timing view, in the view's time

@@ -36,6 +36,12 @@ proc prepare_timing {} {
     set_input_delay -clock sns_ref_clk -add_delay -min 0   $test_inputs
     set_false_path -from [get_clocks {core_clk axi_clk}] -through $test_inputs -to [get_clocks sns_ref_clk]
     set_false_path -from [get_clocks sns_ref_clk] -through $test_inputs -to [get_clocks {core_clk axi_clk}]
+
+    # The sensor's droop alert gets a zero arrival here, as in the layout's
+    # sessions (corners.tcl), so that the synchronizer's first stage counts
+    # as constrained. Sign-off, flat timing and the hand-off SDC time the
+    # bounded path from the pin by the SDC's set_max_delay alone.
+    set_input_delay -clock core_clk 0 [get_pins u_sensor/droop_alert]
 }
 
 proc open_stage {name} {
