@@ -309,9 +309,27 @@ include scripts/handoff.mk
 bumps-cluster: $(CLUSTER)/results/2_pdn.def
 	python3 scripts/bump_sources.py $< signoff/hwd_cluster.bumps.toml
 
+# The top's port-budget reference register, picked again in openroad on
+# the routed top after the final stage (flow/cluster/clock_reference.tcl),
+# since sign-off counts the budgets on openroad's extraction. It rewrites
+# the reference file and leaves the layout as it is.
+$(CLUSTER)/stamps/clock_reference.sha: $(CLUSTER)/results/final.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
+                                       $(CLUSTER_VIEWS)/hwd_regfile_tt.lib views/droop_thermal_sensor_tt.lib \
+                                       flow/cluster/clock_reference.tcl FORCE
+	$(call write_stamp)
+$(CLUSTER)/reports/clock_reference.log: $(CLUSTER)/stamps/clock_reference.sha
+	openroad -threads $(NUM_CORES) -exit flow/cluster/clock_reference.tcl > $@.new 2>&1 \
+	    || { tail -30 $@.new; exit 1; }
+	grep '^clock reference:' $@.new
+	mv $@.new $@
+$(CLUSTER)/results/clock_reference.tcl: $(CLUSTER)/reports/clock_reference.log ;
+.PHONY: clock-reference-cluster
+clock-reference-cluster: $(CLUSTER)/reports/clock_reference.log
+final-cluster: $(CLUSTER)/reports/clock_reference.log
+
 # The whole sign-off of the routed top. It reads the partition's own whole
 # run, so the partition is signed off first.
-signoff-cluster: $(CLUSTER)/results/final.gds views-cluster
+signoff-cluster: $(CLUSTER)/results/final.gds $(CLUSTER)/reports/clock_reference.log views-cluster
 	signoff run signoff/hwd_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hwd_cluster
 
 # Every level from the RTL to its whole sign-off, partition first.

@@ -3,10 +3,6 @@
 # ==========================================================================
 
 source flow/cluster/settings.tcl
-# The stage ends by picking the port budgets' reference register, and
-# sign-off checks the budgets at the typical corner as well as the slow
-# and fast ones, so the pick weighs all three.
-set timing_corners {slow SS typical TT fast FF}
 source flow/cluster/corners.tcl
 set ::clock_tree_built 1
 open_stage 9_eco
@@ -29,6 +25,5 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 prepare_timing
 report_stage route
 
-# Picked again on the extracted layout for every session after it, as in
-# the partition's final stage
-write_clock_reference $results_dir/clock_reference.tcl {core_clk axi_clk sns_ref_clk} flow/cluster/final.tcl
+# The port budgets' reference register is picked again after this stage,
+# in openroad (flow/cluster/clock_reference.tcl).
