@@ -95,8 +95,7 @@ $(CLUSTER)/stamps/detail_route.sha: $(CLUSTER)/results/8_groute.odb $(CLUSTER_SD
 $(CLUSTER)/stamps/route_eco.sha: $(CLUSTER)/results/9_route.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) \
                                  flow/cluster/route_eco.tcl tools/route_checks.tcl FORCE
 	$(call write_stamp)
-$(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_eco.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/final.tcl \
-                              $(CLUSTER_VIEWS)/hwd_regfile_tt.lib views/droop_thermal_sensor_tt.lib FORCE
+$(CLUSTER)/stamps/final.sha: $(CLUSTER)/results/9_eco.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/final.tcl FORCE
 	$(call write_stamp)
 $(CLUSTER)/stamps/clocks_%.sha: $(CLUSTER)/results/%.odb $(CLUSTER_SDC) $(CLUSTER_CORNERS) flow/cluster/clock_report.tcl FORCE
 	$(call write_stamp)
