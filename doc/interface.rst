@@ -46,7 +46,9 @@ of its clock and ends two to three edges after the port is released. A reset
 must be held for at least four edges of its clock. The partitions' reset is
 registered once more, so at the partition ports the core reset takes effect
 within four edges and ends three to four edges after ``core_rst_n`` is
-released.
+released. ``vtx_ready`` and ``pix_ready`` rise at the third or fourth edge
+after ``core_rst_n`` is released, and the partitions' ready outputs one edge
+later.
 
 2.1 Reset of one domain alone
 -----------------------------
@@ -111,10 +113,12 @@ Port             Dir  Width  Description
 Threads fill lanes 0 to 15 in order. A warp ends after its 16th thread, or
 earlier at a thread with ``vtx_last`` high; ``vtx_last`` on the 16th thread
 changes nothing. The warp's thread mask has bit ``l`` set for every lane that
-received a thread. ``vtx_ready`` is low in core reset and exactly while the
-type's attribute buffer holds 16 warps that are waiting or being launched.
-A thread taken at the edge at which the buffer becomes full waits at the
-input register until an entry is free.
+received a thread. A thread that has not been taken may be withdrawn or
+changed. ``vtx_ready`` is low in core reset and exactly while the type's
+attribute buffer holds 16 warps that are waiting or being launched. A
+thread taken at the edge at which the buffer becomes full waits at the
+input register until an entry is free. A warp that this thread ends is
+waiting from the edge after the entry frees.
 
 3.2 AXI4-Lite slave (south edge)
 --------------------------------
@@ -173,8 +177,8 @@ macro that is not enabled keeps its read data. The AXI slave's access
 register then follows ``s_axi_araddr`` except in the cycle that takes a
 write, so a read whose address changes after its handshake answers, from
 its second response cycle on, with the register of the new address.
-DROOP_COUNT advances at every ``axi_clk`` edge, and VTX_LAUNCHES and
-PIX_LAUNCHES at every ``core_clk`` edge. An operation held in a partition's
+DROOP_COUNT advances at every ``axi_clk`` edge, wrapping from 0xFFFF to 0,
+and VTX_LAUNCHES and PIX_LAUNCHES at every ``core_clk`` edge. An operation held in a partition's
 collector while one source waits for its bank keeps the value of the source
 already read. After scan capture the block's state is undefined until all
 three resets have acted.
@@ -190,7 +194,9 @@ macros. Row ``{warp[3:0], reg[1:0], half}`` of macro ``m`` holds register
 ``reg`` of lanes ``8*half + 2*((m - reg) mod 4)`` and one more, the lower
 lane in bits [31:0] of the row and the upper in bits [63:32]. Warps are
 assembled and launched in arrival order, so the buffer is a ring of 16 warp
-entries. An entry is free again once its eighth beat has been read.
+entries. An entry is free again at edge A8 of its launch (section 4.3), at
+which its eighth beat's read address is sampled, so ``vtx_ready`` can be
+high again after A8.
 
 4.2 Slot allocation
 -------------------
@@ -210,9 +216,12 @@ it is allocated. In each cycle the allocator does the following.
    waiting, its queue is not empty, its launch engine is idle, the head
    slot's partition bus is free, that partition's ``lnch_ready`` was high in
    the previous cycle, the droop halt is not active and
-   ``CTRL.alloc_halt`` is 0. When both types would allocate to the same
-   partition, only the pixel warp is allocated. Vertex and pixel warps to
-   different partitions can be allocated in the same cycle.
+   ``CTRL.alloc_halt`` is 0. A write to ``CTRL`` acts on allocation from
+   the third core edge after its handshake. When both types would
+   allocate to the same partition, only the pixel warp is allocated. The
+   vertex warp then waits, with no bound, for as long as pixel warps keep
+   taking that partition. Vertex and pixel warps to different partitions
+   can be allocated in the same cycle.
 2. Release. The slot taken from the release arbiter, if any, is pushed onto
    the tail of its owner's queue.
 3. Rebalance. With ``F`` the free slots of each type after steps 1 and 2,
@@ -345,7 +354,8 @@ Port                    Dir  Width  Description
 ``ex_valid``            out  1      an operation with its operands
 ``ex_warp``             out  3      warp
 ``ex_code``             out  6      operation code
-``ex_dst``              out  5      destination register
+``ex_dst``              out  5      destination register (``seq_op_dst``,
+                                    also when ``ex_dst_valid`` is 0)
 ``ex_dst_valid``        out  1      the operation writes ``ex_dst``
 ``ex_exit``             out  1      the warp's last operation
 ``ex_opa``              out  512    value of the first source, lane ``l`` in
@@ -360,12 +370,13 @@ Port                    Dir  Width  Description
 
 An operation transfers at an edge at which ``seq_op_valid`` and
 ``seq_op_ready[seq_op_warp]`` are both high. Each warp holds two operations
-waiting to issue. The sequencer sends operations of a warp only between its
-start notice and its exit operation.
+waiting to issue. The sequencer sends operations of a warp only from the
+cycle of its start notice to its exit operation.
 
 ``ex_valid`` is high for one cycle per operation. The lanes take every
 operation, and for each one with ``ex_dst_valid`` high they return exactly one
-writeback with the same warp and destination. Operations of one warp leave on
+writeback with the same warp and destination. A writeback may be offered
+from the cycle in which its operation is on ``ex_``. Operations of one warp leave on
 ``ex_`` in the order they were taken on ``seq_op_``. Operations of different
 warps may leave in any order.
 
@@ -398,10 +409,10 @@ its own. Because launch beats take a bank once in four cycles, and twice in
 a row at a launch boundary, n outstanding writebacks may need (n + 6) / 4
 queue entries, rounded down, so at most 13 operations with a destination
 have their writebacks outstanding. While the queue is empty, the credit
-holds an operation only when 13 are. Issue also stops while an operand read has waited four cycles. An
-operand read therefore waits at most 28 cycles for its bank, counted from
-the cycle after its operation is issued (20 cycles with one collector entry
-and 31 with three).
+holds an operation only when 13 are. Issue also stops while an operand
+read has waited four cycles. The partition has one collector entry, so an
+operand read waits at most 20 cycles for its bank, counted from the cycle
+after its operation is issued (28 with two entries and 31 with three).
 
 Two operands and one writeback are delivered each cycle when the two
 sources and the writeback lie in three different banks and no launch beat
@@ -418,7 +429,10 @@ beats reduce the rate, and the testbench reports the measured rate in
 The start notice of a launch is raised in the cycle after beat 7 is written,
 for one cycle, with the launch's warp, type and mask. A warp is released
 after its exit operation has left on ``ex_`` and all its writebacks have
-landed. The partition then holds ``rel_valid`` and ``rel_warp`` until
+landed. ``rel_valid`` rises at the second edge after the exit's
+``ex_valid``, or at the edge after the warp's last writeback lands,
+whichever is later, unless the partition is already offering another
+release. The partition then holds ``rel_valid`` and ``rel_warp`` until
 ``rel_ready`` is high. Releases of several warps of one partition go out one
 at a time, lowest warp first.
 
@@ -457,7 +471,8 @@ Offset  Name              Domain  Type   Description
 ======  ================  ======  =====  =====================================
 
 Writes honour ``wstrb`` byte by byte. Writes to read-only registers are
-ignored and answered OKAY.
+ignored and answered OKAY. Bits that are not listed read as 0 and ignore
+writes.
 
 6.1 Sensor registers
 --------------------
@@ -496,14 +511,17 @@ The following rules settle the remaining cases.
 * A trim write taken in the cycle in which the sensor domain enters reset is
   answered with SLVERR.
 * ``STATUS.core_in_reset`` and ``STATUS.sns_in_reset`` show the resets as
-  seen in the AXI domain. Accesses to sensor registers resume about one
+  seen in the AXI domain. ``core_in_reset`` follows the synchronized core
+  reset within two ``axi_clk`` edges. ``sns_in_reset`` rises about one
+  reference cycle after the sensor reset takes effect, and it falls about
+  one reference cycle after the sensor domain leaves reset. Accesses to sensor registers resume about one
   reference cycle after the sensor domain leaves reset.
 * Each domain keeps a reset notice raised after its own reset until the
   partner domain has echoed it back, and keeps its handshake end cleared
   until then, because an AXI reset of four edges is shorter than one
   reference period. A trim write after an AXI reset is therefore answered
-  only once the reference domain has seen that reset end, within about six
-  reference cycles.
+  only once the reference domain has seen that reset end, within nine
+  reference cycles of the release of ``axi_rst_n``.
 * The partitions' ``rst_n`` is registered once more in the spine, so each
   partition enters and leaves reset one core edge after the spine.
 

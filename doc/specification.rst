@@ -40,8 +40,8 @@ Register file per partition            8 warps x 32 registers x 16 lanes
                                        x 32 bits (128 kbit)
 Macros                                 8 ``fakeregfile_128x64`` (top),
                                        8 ``fakeram7_64x256`` per partition
-Cells as placed                        32,716 per partition, 14,084 top
-                                       (144,948 in all), taps aside
+Cells as placed                        34,322 per partition, 13,556 top
+                                       (150,844 in all), taps aside
 Sustained launch rate                  one vertex and one pixel warp every
                                        16 cycles
 Allocation to first register write     at most 6 cycles (4 by design)
@@ -50,21 +50,22 @@ Droop alert to allocation halt         at most 4 core cycles
 
 The plan of 26,000 cells per partition and 11,000 at the top was an
 estimate, and with ``COLLECTOR_ENTRIES`` at 1, the lowest value the design
-accepts, the release layouts place 32,716 and 14,084, against 23,942 and
-9,145 at synthesis. Nothing was padded or cut to meet the estimate. The
+accepts, the layouts of release 1.4 place 34,322 and 13,556, against 23,942
+and 9,141 at synthesis. Nothing was padded or cut to meet the estimate. The
 table below gives the placed cells by origin after routing, taps aside
-(``make cells-regfile cells-cluster``, release run ``runs/release.rst``).
+(``make cells-regfile cells-cluster`` in the release 1.4 run,
+``runs/release.rst``, section 30).
 
 =================================  ===================  ===================
 Origin                             Partition (one)      Top
 =================================  ===================  ===================
-logic from synthesis               17,761               6,988
+logic from synthesis               18,704               7,045
 registers and clock gates          5,880                2,225
-clock tree                         424                  117
-port buffers                       1,875                262
-hold repair                        3,288                1,351
-setup and design repair            3,488                3,141
-total                              32,716               14,084
+clock tree                         220                  101
+port buffers                       1,909                377
+hold repair                        2,298                1,103
+setup and design repair            5,311                2,705
+total                              34,322               13,556
 taps (not counted)                 2,908                4,645
 =================================  ===================  ===================
 
@@ -82,8 +83,9 @@ face it.
 
 Clock gating is complete. Every register group with an enable is clocked
 through ``hwd_clock_gate``, a wrapper around the ASAP7 integrated clock gate
-``ICGx1_ASAP7_75t_R``. Its test enable is driven by ``scan_en``, so every
-register shifts in scan mode.
+``ICGx1_ASAP7_75t_R``. Its test enable is driven by ``scan_en`` or
+``test_mode``, so every register shifts in scan mode and every gate is open
+in scan capture.
 
 3. Resets
 =========
@@ -227,11 +229,10 @@ core less the macros. The north row then steps up onto its placement step,
 which gave a core of 156.978 x 137.700 um (21,616 um2), within the
 21,630 um2 that 56% of the frozen RTL's first routed cells gives. The
 9 um and 7 um pin channels of release 1.3 make it one site wider,
-157.032 x 137.700 um (21,623 um2). The routed
-partition of release 1.0 fills 55.6% (``runs/release.rst``), and the miss
-of 0.4 points stands in the pending list; a third outline at 56%, derived
-from the routed cells, did not route (``runs/regfile_closure.rst``,
-section 5). Utilization counts standard cells and
+157.032 x 137.700 um (21,623 um2). The routed partition of release 1.4
+fills 57.9% (``make check-layout-regfile``, ``runs/release.rst``, section
+30); a third outline at 56%, derived from the routed cells, did not route
+(``runs/regfile_closure.rst``, section 5). Utilization counts standard cells and
 taps over the core less the macros' footprints.
 
 The macros' signal pins lie on one edge (M4), one on every track, and fill
