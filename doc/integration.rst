@@ -19,20 +19,20 @@ die's centre.
 
 Every measured figure below names the run that gave it by its make target,
 and a specified value names the section of the specification that gives it.
-The runs are recorded in the run record "closure of both levels", in the
-sections listed in the table below.
+Unless a figure names another release, it is release 1.4's, whose run is
+recorded in the run record of the releases in the sections listed in the
+table below.
 
 =============================  =================================  =========
 Make target                    Run                                Section
 =============================  =================================  =========
-``make signoff-regfile``       whole sign-off, partition          2
-``make views-regfile``         hand-off views of the partition    1
-``make final-cluster``         top level routed to GDS            3
-``make bumps-cluster``         package bump feed of the top       3
-``make signoff-cluster``       whole sign-off, top                3
-``make check-layout-cluster``  project layout checks              4
-``make timing-flat``           flat timing of both levels         4
-``make scan-cluster``          scan shift simulation              4
+``make signoff-regfile``       whole sign-off, partition          28
+``make views-regfile``         hand-off views of the partition    27
+``make final-cluster``         top level routed to GDS            27
+``make signoff-cluster``       whole sign-off, top                28
+``make check-layout-cluster``  project layout checks              30
+``make timing-flat``           flat timing of both levels         30
+``make scan-cluster``          scan shift simulation              30
 =============================  =================================  =========
 
 The main figures of the block are listed below.
@@ -46,15 +46,16 @@ Spine width                     42.660 um               ``make final-cluster``
 Channel between partitions      4.956 um                ``make check-layout-cluster``
 ``smN_`` ports                  6,476, 1,619 per copy   ``make check-layout-cluster``
 South-edge ports                448                     ``make final-cluster``
-Setup slack, core clock (SS)    +54.6 ps                ``make signoff-cluster``
-Hold slack (FF)                 +11.3 ps                ``make signoff-cluster``
-Power at the workload (TT)      314.6 mW                ``make signoff-cluster``
+Setup slack, core clock (SS)    +84.7 ps                ``make signoff-cluster``
+Hold slack (FF)                 +4.1 ps                 ``make signoff-cluster``
+Power at the workload (TT)      317.3 mW                ``make signoff-cluster``
 ==============================  ======================  =================================
 
-The top's whole sign-off ends SIGNOFF OPEN. The VSS static drop is over the
-top's share (section 5.3). The port-buffer and parasitics items stay pending,
-because each ``smN_`` port lies on its partition pin with no wire or cell
-between (section 6), and the project's own checks stand in for them.
+The top's whole sign-off ends SIGNOFF OPEN: the port-buffer and
+parasitics items stay pending, because each ``smN_`` port lies on its
+partition pin with no wire or cell between (section 6), and the project's
+own checks stand in for them. The static drop of each rail is within the
+top's 2% share (section 5.3).
 
 2. Clocks
 =========
@@ -120,8 +121,8 @@ sign-off crossing check finds 25 crossings, each with a listed reason
 (``make signoff-cluster``).
 
 The sensor's ``droop_alert`` enters the core domain through a two-flop
-synchronizer. Section 7 gives its constraint and section 8 a limit of the
-timer on it.
+synchronizer. Section 7 gives its constraint and the routed wire's delay,
+and section 8 how the timer reads the pin.
 
 2.4 Scan shift
 --------------
@@ -185,9 +186,9 @@ sensor         Trim and enable return to their defaults (trim 8, enable 1).
 
 After a sensor reset, accesses to the sensor registers resume about one
 reference cycle after the reference domain leaves reset. After an AXI reset,
-a trim write is answered within about six reference cycles, once the
-reference domain has seen that reset end (interface specification, section
-6.2).
+a trim write is answered only once the reference domain has seen that reset
+end, within nine reference cycles of the release of ``axi_rst_n``
+(interface specification, section 6.2).
 
 4. Neighbours
 =============
@@ -207,8 +208,8 @@ rules below (interface specification, sections 2.2 and 5.2).
 * The lanes take every operation on ``ex_`` (there is no ready) and return
   exactly one writeback, with the same warp and destination, for each
   operation with ``ex_dst_valid`` high.
-* The sequencer sends operations of a warp only between its start notice
-  and its exit operation.
+* The sequencer sends operations of a warp only from the cycle of its start
+  notice to its exit operation.
 
 The partition sustains one operation per cycle on a conflict-free stream when
 the lanes return each result within six cycles of ``ex_valid`` (interface
@@ -222,10 +223,12 @@ the cycle that lies outside the block, and each is counted from the block's
 own mean register clock arrival, not from the clock port. For the core
 clock that arrival is the mean latency of the core tree in section 2.2, so
 the chip's clock to the neighbours must be balanced against it. The layout
-names one register per clock as the reference, the one nearest that mean
-when the tree was built, and the hand-off SDC gives it by
-``-reference_pin``; every session that reads the constraints, the layout's
-and sign-off's alike, counts from that register. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+names one register per clock as the reference, the one nearest that mean:
+the clock tree stage picks it for the layout's own sessions, and it is
+picked again on the routed layout, by the partition's final stage and, at
+the top, by a step in openroad after the final stage, whose extraction is
+sign-off's. The hand-off SDC gives it by ``-reference_pin``, and the views,
+the hand-off check and sign-off count from that register. Every input is timed with a ``BUFx4_ASAP7_75t_R``
 driver and every output with a 5 fF load.
 
 ==============  ===============  ========  ========  =====================================
@@ -268,44 +271,47 @@ insertion lies a clock lead of 19 ps ahead of the spine registers' mean at
 SS and at FF, within half a delay buffer (block specification, section
 11). The project's clock-level check measures the same offset on its own
 extraction with the latest insertion that the view gives, and the results
-of release 1.0 are listed below (``make check-layout-cluster``,
-``runs/release.rst``).
+of release 1.4 are listed below (``make check-layout-cluster``).
 
 ==============  ============  ===========  =============  =============
 Copy            Position      Orientation  Offset SS, ps  Offset FF, ps
 ==============  ============  ===========  =============  =============
-``u_regfile0``  south-west    R0           +35.5          +18.5
-``u_regfile1``  north-west    R0           +11.2          +3.3
-``u_regfile2``  south-east    MY           +28.2          +13.9
-``u_regfile3``  north-east    MY           +26.5          +13.4
+``u_regfile0``  south-west    R0           -4.2           -12.8
+``u_regfile1``  north-west    R0           -8.4           -13.6
+``u_regfile2``  south-east    MY           -15.1          -18.5
+``u_regfile3``  north-east    MY           -12.6          -17.1
 ==============  ============  ===========  =============  =============
 
-A positive offset puts the partition's registers after the spine
-registers' mean, and the limit is 50 ps either way. The routed copies come
-after the spine's mean, not the 19 ps ahead that the clock-tree stage set:
-the global routes' estimate puts the spine's tree 30 to 40 ps later than
-its extraction, and the branches take two or three more delay cells there
-to follow it. Flat timing of both levels, with each copy read from its own
-extraction, gives the worst slack at each copy's outer edge as listed below
-(``make timing-flat``).
+A negative offset puts the partition's registers ahead of the spine
+registers' mean, and the limit is 50 ps either way. The routed copies are
+4.2 to 15.1 ps ahead of the spine's mean at SS and 12.8 to 18.5 ps ahead at
+FF, within 6.2 ps of the 19 ps lead at FF: the global route stage
+balances the branches on its estimate, with the clock wires fitted by
+layer to extraction, in steps of one delay cell (about 17 ps at FF)
+(``runs/cluster_clock_lead.rst``).
+
+Flat timing of both levels, with each copy read from its own extraction,
+gives the worst slack at each copy's outer edge in release 1.4 as listed
+below (``make timing-flat``).
 
 ==============  ======  ============  ============  ============  ============
 Copy            Corner  Input setup   Input hold    Output setup  Output hold
 ==============  ======  ============  ============  ============  ============
-``u_regfile0``  SS      147.0         6.0           166.8         154.6
-``u_regfile1``  SS      124.0         31.7          192.5         131.6
-``u_regfile2``  SS      140.0         13.8          174.6         147.5
-``u_regfile3``  SS      138.5         15.6          176.4         146.1
-``u_regfile0``  FF      --            1.3           --            70.3
-``u_regfile1``  FF      --            17.2          --            55.8
-``u_regfile2``  FF      --            6.2           --            66.0
-``u_regfile3``  FF      --            6.6           --            65.4
+``u_regfile0``  SS      111.9         80.1          220.7         119.4
+``u_regfile1``  SS      107.9         84.4          225.0         115.5
+``u_regfile2``  SS      101.5         91.6          232.2         109.1
+``u_regfile3``  SS      103.9         89.2          229.8         111.5
+``u_regfile0``  FF      380.7         41.7          476.3         37.4
+``u_regfile1``  FF      379.7         42.4          477.0         36.5
+``u_regfile2``  FF      375.1         47.8          482.5         31.9
+``u_regfile3``  FF      376.4         46.3          480.9         33.2
 ==============  ======  ============  ============  ============  ============
 
-Slack is in ps, from the partition's share at each pin, and every row is
-met. The worst is input hold at ``sm0_wb_data[34]`` of ``u_regfile0`` at
-FF, 1.3 ps. The top's whole sign-off, which times each partition by its
-Liberty view, meets hold at every ``smN_`` port (``make signoff-cluster``).
+Slack is in ps, against the partition's budget at each pin, in functional
+mode, and every row is met. The worst is output hold at
+``sm2_seq_op_ready[4]`` of ``u_regfile2`` at FF, 31.9 ps. The top's whole
+sign-off, which times each partition by its Liberty view, meets hold at
+every ``smN_`` port (``make signoff-cluster``).
 
 Each Liberty view is written in a session of its own corner, so the fast
 view carries the fast corner's clock-to-output. The clock port's driving
@@ -378,14 +384,14 @@ below.
 =====================  ==================  ==================  =============================
 Where                  VDD                 VSS                 Run
 =====================  ==================  ==================  =============================
-partition, limit 1%    0.89% (6.26 mV)     0.90% (6.33 mV)     ``make signoff-regfile``
-top, limit 2%          1.67% (11.7 mV)     1.62% (11.3 mV)     ``make signoff-cluster``
-sensor pins, limit 1%  0.66% (4.60 mV)     0.49% (3.42 mV)     ``make check-layout-cluster``
+partition, limit 1%    0.89% (6.23 mV)     0.92% (6.47 mV)     ``make signoff-regfile``
+top, limit 2%          1.70% (11.9 mV)     1.62% (11.3 mV)     ``make signoff-cluster``
+sensor pins, limit 1%  SENSOR_VDD          SENSOR_VSS          ``make check-layout-cluster``
 =====================  ==================  ==================  =============================
 
-The figures are those of release 1.2 (``runs/release.rst``). The worst
-partition points are a port buffer at the west edge (VDD) and a clock buffer
-beside ``u_bank0``'s top edge (VSS). The bank macros, each fed through the
+The figures are release 1.4's. The worst partition points are a cell near
+the east edge at (146.3, 89.9) um (VDD) and the clock gate
+``u_crossbar_high.u_ex_gate`` at (25.5, 89.6) um (VSS). The bank macros, each fed through the
 crossings of its own 0.312 um M5 straps with the M6 pairs, no longer bind.
 The top's worst VDD point is a pixel attribute-buffer macro and its worst VSS point a vertex one. The sign-off analysis puts a hardened partition's whole
 current into one node of its pins and a macro's into one node of its M4
@@ -403,14 +409,14 @@ Source                      Count   Power       Where stated
                                                 sensor's Liberty
 ==========================  ======  ==========  ===========================
 
-The workload draws 63.8 mW in each partition copy (``make
-signoff-regfile``) and 315.1 mW in the block (``make signoff-cluster``),
-both at TT, in release 1.2. The macro power that each run reports equals the macros'
-Liberty power plus the stated figures above. The eight bank macros of a
-partition come to 52.8 mW, of which 20.8 mW is from their Liberty. At the
-top, the macro power is the four partition copies at 63.8 mW each, 37.8 mW of
-attribute-buffer Liberty power, the 16 mW stated for those macros, and the
-sensor twice (section 8).
+The workload draws 64.3 mW in each partition copy (``make
+signoff-regfile``) and 317.3 mW in the block (``make signoff-cluster``),
+both at TT, in release 1.4. The macro power that each run reports equals
+the macros' Liberty power plus the stated figures above. The eight bank
+macros of a partition come to 52.7 mW, of which 20.7 mW is from their
+Liberty. At the top, the macro power (311.8 mW) is the four partition
+copies at 64.3 mW each, 37.8 mW of attribute-buffer Liberty power, the
+16 mW stated for those macros, and the sensor twice (section 8).
 
 6. Abutment and keep-outs
 =========================
@@ -491,7 +497,12 @@ and take no exception. The alert is held for at least 20 ns. Its wire is
 bounded to one core period, so that one cycle for the wire and three core
 edges for the synchronizer keep the alert-to-halt time within four core
 cycles. The bench measures 3 cycles (``test=droop`` in ``make
-signoff-cluster``) against that bound of 4.
+signoff-cluster``) against that bound of 4. Sign-off times the wire in
+every mode and corner: on the routed top of release 1.4 it takes 20.0 ps
+at SS, against 1,176 ps less the first stage's 37.0 ps setup (slack
++1,119.1 ps, ``make signoff-cluster``). With the bound set to 10 ps in a
+copy of the constraints, the same sign-off fails that path in both modes
+at all three corners (``runs/release.rst``, section 29).
 
 8. Sensor hand-off views
 ========================
@@ -582,11 +593,11 @@ The views differ from the data sheet in the points below.
 * The alert's 20 ns minimum width is in no view. The Liberty gives
   ``droop_alert`` no timing arc and no pulse-width attribute, and the model
   copies the stimulus without checking its width.
-* The timer rejects ``u_sensor/droop_alert`` as a start point, because the
-  Liberty gives it no arc. The constraint that bounds the alert's wire
-  (section 7) is therefore dropped with a warning, in every mode and corner
-  of the top's sign-off timing and in flat timing, and that wire delay is
-  not checked.
+* The Liberty gives ``droop_alert`` no arc, so the timer warns that
+  ``u_sensor/droop_alert`` is no start point of its own. It starts the
+  bounded path of section 7 there all the same, in its "path delay"
+  group, wherever the SDC is read: the layout's sessions, every mode and
+  corner of the top's sign-off, flat timing and the hand-off SDC.
 * The model holds the 250 ps output delay only. It has no setup or hold
   check on ``trim`` and ``enable`` and no power.
 * The 250 ps, 120 ps and 40 ps figures are the same at all three corners,
