@@ -48,4 +48,6 @@ Run                            Stage       WNS     TNS     Hold    Overflow    D
 ``regfile_macro_slew`` (Z8)    route ECO   +70.7   0       +8.0    0 edges     0       21,623 um2 core
 ``release`` 1.3 (partition)    sign-off    +88.1   0       +7.7    0 edges     0       21,623 um2 core, 57.9%
 ``release`` 1.3 (top)          sign-off    +85.8   0       +10.8   0 edges     0       100,072 um2 die
+``release`` 1.4 (partition)    sign-off    +88.1   0       +7.7    0 edges     0       21,623 um2 core, 57.9%
+``release`` 1.4 (top)          sign-off    +84.7   0       +4.1    0 edges     0       100,072 um2 die
 =============================  ==========  ======  ======  ======  ==========  ======  =========================

@@ -12,11 +12,11 @@ hwd_cluster,core_area_um2,10816.1
 hwd_cluster,die_area_um2,100072
 hwd_cluster,excepted_endpoints,98
 hwd_cluster,exceptions,15
-hwd_cluster,hold_slack_ns,0.0108
+hwd_cluster,hold_slack_ns,0.004079
 hwd_cluster,max_delays_ns,13.528
 hwd_cluster,period_ns,1.176
 hwd_cluster,power_mw,317.25
-hwd_cluster,setup_slack_ns,0.085784
+hwd_cluster,setup_slack_ns,0.084656
 hwd_cluster,synth_cells,9141
 hwd_cluster,timed_endpoints,26604
 hwd_cluster,wire_length_um,262193

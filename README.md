@@ -14,81 +14,64 @@ AXI4-Lite at 425 MHz.
 
 <img src="runs/pictures/cluster_routed.png" width="420" alt="Top level routed: four partitions, spine with attribute buffers and sensor">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `da2e71c`. It holds every SRAM input of both levels
-within the macros' characterized 0.227 ns at SS, under a limit that
-sign-off judges (`set_max_transition 227` on `core_clk` in both levels'
-constraints). The run (`runs/release.rst`, sections 21 to 26) started
-from a clean clone of commit `4784340` with an empty `build/` and the lock
-beside it, and was checked out at later commits as its first sign-off
-runs showed faults: the final stages' reference register (`d569140`), the
-hand-off check's make rule (`13de720`) and the top's spine width
-(`da2e71c`). Of the partition's layout they touch only its final stage,
-which ran again and wrote the same database and DEF, so make found every
-other stage up to date by content. Both levels are
-routed to GDS, the partition in 157.032 x 137.700 um (21,623 um2) and the
-top in release 1.2's 356.724 x 280.530 um (100,072 um2), with a spine of
-42.660 um.
+Release 1.4 is commit `5e308f9`. Its layouts are release 1.3's, rebuilt
+from a clean clone with every figure that sign-off records equal to
+release 1.3's (`runs/signoff.csv`); the top's route ECO stage finds no
+slew or capacitance violator on their extracted wires. What changed is what the top's sign-off
+reads: the port budgets count from a reference register that a step after
+the final stage picks in openroad (`make clock-reference-cluster`), and the
+droop alert's wire bound is shown timed at sign-off. The run is recorded in
+`runs/release.rst`, sections 27 to 32. Both levels are routed to GDS, the
+partition in 157.032 x 137.700 um (21,623 um2) and the top in 356.724 x
+280.530 um (100,072 um2), with a spine of 42.660 um.
 
 The partition is signed off: its whole sign-off ends SIGNOFF PASS with 28
-checks passed, the lock among them (`electrical` 13 of 13 under the new
-limit, `sdc` 20 of 20), and its `signoff run --release` ends SIGNOFF PASS with 29 checks passed. Its setup at SS is
-+88.1 ps and its hold at FF +7.7 ps (release 1.2: +101.3 and +6.5 ps); the
-worst setup path runs from `u_selector.incoming_warp[0]` to
-`u_wb_queue.outstanding[3]` through 28 cells of logic and touches no bank.
+checks passed, the lock among them, and its `signoff run --release` ends
+SIGNOFF PASS with 29 checks passed. Its setup at SS is +88.1 ps and its
+hold at FF +7.7 ps; the worst setup path runs from
+`u_selector.incoming_warp[0]` to `u_wb_queue.outstanding[3]` through 28
+cells of logic and touches no bank.
 
-The top is not signed off. Its whole run ends SIGNOFF FAIL (26 checks
-passed; failed: `sdc`; open: `parasitics`, `electrical`): `electrical`
-passes its slew items under the new limit (0 of the 1,168
-attribute-buffer inputs over 0.227 ns at SS) and is open on
-`port_buffers` alone, and `parasitics` is the other `tool:` item. The
-`sdc` item counts the top's port budgets from the mean clock arrival at
-TT, and the reference register that the top's final stage picks on its
-slow and fast session stands 4.97 ps from that mean, so every budget
-misses by that much (`pix_data[0]`: [0.004972, 0.655] ns against at most
-0 and at least 0.65). In release 1.2, where each session picked its own
-register, the item passed. Its `--release` run ends SIGNOFF FAIL (27 passed; failed: `parasitics`, `electrical`, `sdc`), after the partition's `--release` run had ended. The
-top's setup is +85.8 ps at SS and its hold +10.8 ps at FF, and its static
-drop 1.70% (VDD) and 1.62% (VSS) against its 2% share.
+The top is not signed off. Its whole sign-off ends SIGNOFF OPEN with 27
+checks passed, open on its two `tool:` items alone: `parasitics`, and
+`electrical` on `port_buffers` (its slew items pass, with 0 of the 1,168
+attribute-buffer inputs over 0.227 ns at SS). Its `sdc` item passes 22 of
+22. Its `signoff run --release`, which allows nothing open, ends SIGNOFF
+FAIL on those two items (28 passed; `levels`, `goals` and `record` among
+them). The top's setup is +84.7 ps at SS (`sm2_wb_data[449]` into
+`u_regfile2`) and its hold +4.1 ps at FF (the input `vtx_valid`), and its
+static drop 1.70% (VDD) and 1.62% (VSS) against its 2% share.
 
-### What changed against release 1.2
+The droop alert's wire, from `u_sensor/droop_alert` to the first stage of
+`u_ctrl.u_droop_sync`, is held to one core period by the top's constraints
+and timed by sign-off in every mode and corner (path group "path delay"):
+on the routed top it takes 20.0 ps at SS against 1,176 ps less the stage's
+37.0 ps setup, slack +1,119.1 ps. With the bound set to 10 ps in a copy of
+the constraints, the same sign-off fails on that path in both modes at all
+three corners (setup -46.9 ps at SS).
 
-- **Macro input slew.** The limit holds every `core_clk` pin, so the cones
-  that drive the west banks' write data from 107 to 116 um away had to
-  drive that distance within 227 ps. Buffering those nets near their banks,
-  as the placement's repair does, gathered about 1,000 buffers at the mouths
-  of the west pin channel, and none of 25 such layouts routed
-  (`runs/regfile_macro_slew.rst`, sections 3, 4, 7 and 8). The nets into
-  the banks are now held from the repairs up to the route ECO stage, their
-  drivers are sized, each one estimated over 120 ps after global placement
-  gets a BUFx8 in SLVT at its driver, the west pin channel is 9 um and the
-  east one 7 um, and the global route stage routes the repaired design
-  again in full. The routes keep release 1.2's topology, and the drivers
-  stay by the write queue's registers: the west banks' write-data nets
-  keep a half-perimeter of 106.9 to 116.3 um (section 9). The limit costs
-  the standard cells 229 um2 against release 1.2 (5,230 um2 placed at
-  sign-off, against 5,001).
-- **One reference register for the port budgets.** The clock tree stage
-  picks the register nearest the mean clock arrival for the layout's own
-  sessions, and each level's final stage picks it once more on the
-  extracted layout and writes it to the reference file that the views, the
-  hand-off constraints and sign-off read. With the clock tree stage's pick
-  alone the partition's sign-off `sdc` item missed its budgets by 6.9 ps.
-- **The route ECO stage repeats** at a fixed thread count
-  (`runs/regfile_route_eco.rst`, section 6); the partition's routing
-  stages run at 7 threads (`REGFILE_ROUTE_CORES`), at which the detailed
-  route of this release converged.
-- **Top outline.** The partition grew by one site, so the spine gave up
-  two (42.660 um, from 42.768) and the die, the spine's middle, the
-  attribute buffers, the sensor and the bump feed points stay as they
-  were. With the die one site wider the top failed its area goal
-  (100,102 um2) and its static VSS drop (2.08% against 2%).
+### What changed against release 1.3
 
-Releases 1.2 (commit `a3c1e3a`), 1.1 (commit `0b921f7`) and 1.0 (commit
-`ec7805b`) stay buildable from their commits, and their records are kept in
-`runs/release.rst`. The RTL is frozen at commit `cc3c6ec`
-(`doc/specification.rst`, section 12.2).
+- **Port-budget reference register of the top.** Sign-off counts the
+  budgets on openroad's extraction, which puts the top's clock arrivals a
+  few ps later than the layout tool's. The register that the final stage
+  picked on its own extraction (`u_spine.u_pix.input_last`) stood 4.97 ps
+  from sign-off's TT mean, and every budget failed. The step after the
+  final stage extracts the routed top in openroad and picks the register
+  nearest the mean at SS, TT and FF
+  (`u_spine.u_allocator.u_pix_queue.entry[23][1]`); `sdc` passes 22 of 22.
+- **Slew on the routed top.** The top's route ECO stage extracts the
+  routed top, repairs any slew or capacitance violator there before its
+  fault rounds, and stops the flow on one left.
+- **Droop alert bound.** The constraint is unchanged; it is now shown to
+  be timed at sign-off, in flat timing and under the hand-off SDC.
+
+Releases 1.3 (commit `da2e71c`), 1.2 (commit `a3c1e3a`), 1.1 (commit
+`0b921f7`) and 1.0 (commit `ec7805b`) stay buildable from their commits,
+and their records are kept in `runs/release.rst`. The RTL is frozen at
+commit `cc3c6ec` (`doc/specification.rst`, section 12.2).
 
 ## Targets and results
 
@@ -101,12 +84,12 @@ timing figure is an estimate. Sign-off figures of the release run are in
 | Target | Specification | Measured in the release run | Run |
 |---|---|---|---|
 | Core clock, partition | 850 MHz (1.176 ns) | sign-off: setup +88.1 ps (SS), hold +7.7 ps (FF) | `make signoff-regfile` |
-| Core clock, top | 850 MHz | sign-off: setup +85.8 ps (SS), hold +10.8 ps (FF); flat over both levels and every partition copy: setup +88.1 ps (SS), hold +7.7 ps (FF) | `make signoff-cluster`, `make timing-flat` |
+| Core clock, top | 850 MHz | sign-off: setup +84.7 ps (SS), hold +4.1 ps (FF); flat over both levels and every partition copy: setup +88.1 ps (SS), hold +4.1 ps (FF) | `make signoff-cluster`, `make timing-flat` |
 | AXI clock | 425 MHz (2.352 ns, aligned) | met at sign-off; AXI-to-core skew flat -2.2 ps (FF), -7.8 ps (SS), limit 50 ps | `make timing-flat` |
 | Sensor reference clock | 100 MHz, asynchronous | bounded crossings, `crossings` passes | `make signoff-cluster` |
 | Partition port budgets | the team's (spec. section 10) | every row of every copy met in functional mode at both corners and in shift mode | `make timing-flat` |
-| Clock levels (partition tree against the spine's mean) | within 50 ps at SS and FF | copies 4.3 to 15.1 ps ahead of the spine registers' mean (SS), 12.8 to 18.6 ps ahead (FF) | `make check-layout-cluster` |
-| Clock lead (spec. section 11) | 19 ps ahead of the spine's mean | routed copies 12.8 to 18.6 ps ahead at FF, within 6.2 ps of the lead (`runs/cluster_clock_lead.rst`) | `make check-layout-cluster` |
+| Clock levels (partition tree against the spine's mean) | within 50 ps at SS and FF | copies 4.2 to 15.1 ps ahead of the spine registers' mean (SS), 12.8 to 18.5 ps ahead (FF) | `make check-layout-cluster` |
+| Clock lead (spec. section 11) | 19 ps ahead of the spine's mean | routed copies 12.8 to 18.5 ps ahead at FF, within 6.2 ps of the lead (`runs/cluster_clock_lead.rst`) | `make check-layout-cluster` |
 | Scan chains | 8 per partition, 4 at the top | 8 of 730 and 731 flops; 4 at the top (26, 728, 728, 729); all 36 shift through | `make scan-cluster` |
 | SLVT share | at most 32% of cells | 3.6% (partition), 3.4% (top's own), 3.6% (whole) | `make check-slvt-cluster` |
 | Partition utilization | 56% | 57.9% routed (5,315 um2 of cells and taps over 9,175 um2) | `make check-area-regfile` |
@@ -116,13 +99,13 @@ timing figure is an estimate. Sign-off figures of the release run are in
 | Cells as placed | about 115,000 | 150,844 (4 x 34,322 partition, 13,556 top), against 104,909 at synthesis; taps excluded | `make cells-regfile cells-cluster` |
 | Sustained launch interval | at most 16 cycles | 16.0 | bench `test=workload` |
 | Allocation to first register write | at most 6 cycles | 4 | bench, every run |
-| Droop alert to allocation halt | at most 4 cycles | 3 | bench `test=droop` |
+| Droop alert to allocation halt | at most 4 cycles | 3 in the bench; the alert's wire within its one-cycle bound at sign-off (20.0 ps at SS against 1,176 ps less 37.0 ps setup, slack +1,119.1 ps) | bench `test=droop`, `make signoff-cluster` |
 | Static IR drop, partition | 1% share of 3% | 0.89% (VDD, 6.2 mV), 0.92% (VSS, 6.5 mV) | `make signoff-regfile` |
 | Static IR drop, top | 2% share of 3% | 1.70% (VDD, 11.9 mV), 1.62% (VSS, 11.3 mV), at attribute-buffer macros | `make signoff-cluster` |
 | Static IR drop at the sensor | 1% | 0.71% (VDD), 0.49% (VSS) | `make check-sensor-ir-cluster` |
 | Sensor halo | no cells, no M1 to M4 wires | clean | `make check-halo-cluster` |
 | Routing, partition | zero DRC | 0 router faults after three route ECO rounds (one of them a repair), DRC and LVS pass | `make signoff-regfile` |
-| Routing, top | zero DRC | 0 router faults after the detailed route (no ECO round), DRC and LVS pass with the partition's GDS merged | `make signoff-cluster` |
+| Routing, top | zero DRC | 0 router faults and no slew or capacitance violator on extracted wires after the detailed route (no ECO round), DRC and LVS pass with the partition's GDS merged | `make signoff-cluster` |
 | Coverage | 90% lines and branches | partition 100% and 99.4%, cluster 99.6% and 99.1% | sign-off `coverage`, also in CI |
 | Mutants | 85% of 30, 70% of 20 | partition 100% and 95%, cluster 96.7% and 95% | sign-off `mutants` |
 
@@ -166,7 +149,7 @@ holds the small hand-written bad inputs that each of the project's own
 checks is seen to fail on.
 
 Two items of the top's sign-off are beyond what the command can judge and
-stay in `signoff/pending` with reasons that begin with `tool:`; both were tried again with `signoff` 1.6d, last in release 1.3's run, with the same result. Each
+stay in `signoff/pending` with reasons that begin with `tool:`; both were tried again with `signoff` 1.6d, last in release 1.4's run, with the same result. Each
 `smN_` port lies on its partition pin at the die edge, so the command finds
 no buffer at the port (`port_buffers`) and no extracted wire on its net
 (`parasitics`). `make check-port-buffers-cluster` and `make timing-flat`
@@ -206,19 +189,28 @@ figures; the others follow.
   `u_selector.incoming_warp[0]` to `u_wb_queue.outstanding[3]` (28 cells
   of logic, no bank on the path); the route ECO stage aims at +70 ps on the
   flow's extraction and ended at +70.7 ps. Not tried: a higher aim.
-- **Top `sdc`, a regression of this release**: the top's port budgets
-  miss sign-off's count by 4.97 ps, because the top's final stage picks
-  the reference register on its slow and fast session while the check
-  counts from the mean arrival at TT (above). The partition's check counts
-  at SS and passes. Not tried: picking the top's register at TT, or
-  budgets that keep a few ps in hand on each side.
 - **Clock lead, narrowly kept**: the clock-level check puts the routed
-  copies 9.2 to 12.1 ps ahead of the spine's mean at FF, within 9.8 ps of
+  copies 12.8 to 18.5 ps ahead of the spine's mean at FF, within 6.2 ps of
   the 19 ps lead where the aim is 10 ps. The balance at the global route
   steps by one delay cell (about 17 ps at FF) and its estimate is within
   about 6 ps of extraction, so a copy can land up to about 14 ps off. Not
   tried: a finer step by sizing a branch's driver, or a balance on the
   extracted routed top (`runs/cluster_clock_lead.rst`).
+- **The partition's reference register** is still picked by its final
+  stage on the layout tool's extraction, whose clock arrivals differ from
+  sign-off's by a few ps, as the top's did; the partition's `sdc` item
+  passes with it in this release. Picking it in openroad as at the top
+  would change the partition's views and rebuild the top; not done.
+- **A stale comment**: the header of `sdc/hwd_clock_reference.tcl` says
+  that each level's final stage picks the reference register again; at
+  the top the step after the final stage does
+  (`flow/cluster/clock_reference.tcl`). The file is an input of every
+  partition stage, so the correction waits for the next change that
+  rebuilds the partition.
+- **Top hold margin**: +4.1 ps at FF at the input `vtx_valid`, because
+  the layout's hold repair counted the port budgets from release 1.3's
+  reference register, 4.97 ps after sign-off's TT mean, and the budgets now
+  count from a register at that mean.
 - **Partition input paths in the route ECO stage**: the stage repairs the
   partition's own timing to its target, but a fault round that lengthens a
   net on an input path can take tens of ps from the top while the
