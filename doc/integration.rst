@@ -386,7 +386,7 @@ Where                  VDD                 VSS                 Run
 =====================  ==================  ==================  =============================
 partition, limit 1%    0.89% (6.23 mV)     0.92% (6.47 mV)     ``make signoff-regfile``
 top, limit 2%          1.70% (11.9 mV)     1.62% (11.3 mV)     ``make signoff-cluster``
-sensor pins, limit 1%  SENSOR_VDD          SENSOR_VSS          ``make check-layout-cluster``
+sensor pins, limit 1%  0.71% (5.0 mV)      0.49% (3.4 mV)      ``make check-layout-cluster``
 =====================  ==================  ==================  =============================
 
 The figures are release 1.4's. The worst partition points are a cell near

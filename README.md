@@ -16,7 +16,8 @@ AXI4-Lite at 425 MHz.
 
 ## Release 1.4
 
-Release 1.4 is commit `5e308f9`. Its layouts are release 1.3's, rebuilt
+Release 1.4 is commit `5e308f9`; the commits after it change documents
+and comments only. Its layouts are release 1.3's, rebuilt
 from a clean clone with every figure that sign-off records equal to
 release 1.3's (`runs/signoff.csv`); the top's route ECO stage finds no
 slew or capacitance violator on their extracted wires. What changed is what the top's sign-off
@@ -201,12 +202,6 @@ figures; the others follow.
   sign-off's by a few ps, as the top's did; the partition's `sdc` item
   passes with it in this release. Picking it in openroad as at the top
   would change the partition's views and rebuild the top; not done.
-- **A stale comment**: the header of `sdc/hwd_clock_reference.tcl` says
-  that each level's final stage picks the reference register again; at
-  the top the step after the final stage does
-  (`flow/cluster/clock_reference.tcl`). The file is an input of every
-  partition stage, so the correction waits for the next change that
-  rebuilds the partition.
 - **Top hold margin**: +4.1 ps at FF at the input `vtx_valid`, because
   the layout's hold repair counted the port budgets from release 1.3's
   reference register, 4.97 ps after sign-off's TT mean, and the budgets now
