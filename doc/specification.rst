@@ -526,8 +526,9 @@ cluster      29 of 30                   19 of 20
 The survivors are listed below with the reason that no run of the bench
 catches them. The bench's directed phases catch the others that short runs
 had missed: operations issued at the credit limit with the lanes holding
-their results (``launch_banks``), and an idle bank and the AXI access clock
-gate in scan capture (``core_reset``, interface section 3.4).
+their results (``launch_banks``), the order in which full buffers issue
+(``operands``, interface section 5.3), and an idle bank and the AXI access
+clock gate in scan capture (``core_reset``, interface section 3.4).
 
 ====================================  =========================================
 Survivor                              Reason
@@ -549,7 +550,17 @@ pixel queue second push at entry 6    changes no output: a second push with a
 The credit-limit phase checks the number of operations seen on ``ex_``
 after each writeback that the lanes return, and every run checks that no
 more than 13 operations with a destination have writebacks outstanding
-(interface section 5.3). In scan capture the AXI read data also loads at
+(interface section 5.3).
+The round-robin phase of ``operands`` holds the lanes' results until the
+credit stops issue in every partition, so that all eight warps fill their
+buffers, and then lets the lanes return one result a cycle. Each of the
+first 16 operations on ``ex_`` after that must come from the other warp
+group than the one before it, and from the warp that follows, in its
+group, the one two places before it. The issue-contention window of the
+same run checks only that each warp gets half its share. The phase fails
+in all four partitions when the selector's round-robin state is updated
+on the cycles without an issue from the buffers in place of those with
+one (``hwd_rf_selector.sv``, the condition over ``group_turn``). In scan capture the AXI read data also loads at
 the edge that accepts the response, so the check of DROOP_COUNT there
 allows one count either way. No run reaches the case of allocation, release
 and a move to the pixel type meeting on the pixel queue with a second push

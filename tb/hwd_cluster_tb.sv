@@ -1207,7 +1207,8 @@ module hwd_cluster_tb;
   endtask
 
   // ==========================================================================
-  // Test: operand delivery, ordering hazards and operations without writeback
+  // Test: operand delivery, issue order, ordering hazards and operations
+  // without writeback
   // ==========================================================================
 
   task automatic test_operands();
@@ -1352,6 +1353,8 @@ module hwd_cluster_tb;
     env.window_start = -1;
     drain(3000, "issue contention");
 
+    round_robin_order();
+
     // mul r8, r1, r5 then mov r5, r2 against writebacks into the same bank
     warps.delete();
     foreach (env.latency_min[p]) begin
@@ -1393,6 +1396,139 @@ module hwd_cluster_tb;
     drain(6000, "operations without destination");
 
     held_reads();
+  endtask
+
+  // Section 5.3: operations issue from the warps' buffers by a two-level
+  // round robin, the groups of warps 0 to 3 and 4 to 7 served in turn and
+  // the warps of a group in turn. Every slot of every partition runs a
+  // conflict-free program (sources in banks 0 and 1, writebacks in banks 2
+  // and 3, no operation reading or writing a register that one of the ten
+  // before it writes). The lanes first return no result, so the writeback
+  // credit lets 13 operations of each partition issue and then holds every
+  // operation with a destination, while the sequencer fills the buffers of
+  // all eight warps with two operations each. The lanes then return results
+  // one per cycle, each freeing room for one more operation. Nothing else
+  // holds an operation and no operand waits for its bank, so operations
+  // leave on ex_ in the order they issue. Each of the first 16 to leave
+  // after the lanes resume issues while all eight warps hold an operation
+  // that can issue, so it must come from the other group than the one
+  // before it, and from the warp that follows, in its group, the one two
+  // places before it.
+  task automatic round_robin_order();
+    logic [31:0] value;
+    logic [1:0]  response;
+    Warp         warps [$];
+    longint      resume;
+
+    foreach (env.latency_min[p]) begin
+      env.latency_min[p] = 2;
+      env.latency_max[p] = 2;
+      env.issue_gap[p]   = 0;
+      env.lane_budget[p] = 0;
+    end
+    axi_read(ADDR_SLOTS, value, response);
+    submit_spaced(VERTEX, value[21:16], 12, 0, warps, PROFILE_CONFLICT_FREE, 24, HOLD_START);
+    submit_spaced(PIXEL, value[29:24], 12, 6, warps, PROFILE_CONFLICT_FREE, 24, HOLD_START);
+    foreach (warps[i])
+      wait_started(warps[i], 1200, "round robin setup");
+    edges(10);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int w = 0; w < WARPS; w++)
+        if (warp_in(warps, p, w) == null) begin
+          fail($sformatf("round robin setup: no warp in slot %0d", p * WARPS + w));
+          foreach (env.lane_budget[q])
+            env.lane_budget[q] = -1;
+          drain(3000, "round robin setup");
+          return;
+        end
+
+    // credit taken, buffers filled
+    foreach (warps[i])
+      warps[i].release_hold();
+    begin
+      int unsigned last_count;
+      int unsigned count;
+      int          quiet;
+      quiet      = 0;
+      last_count = 0;
+      for (int waited = 0; waited < 400 && quiet < 40; waited++) begin
+        @(posedge core_clk);
+        count = 0;
+        foreach (warps[i])
+          count += warps[i].executed;
+        quiet      = (count == last_count) ? quiet + 1 : 0;
+        last_count = count;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int unsigned count;
+      count = 0;
+      foreach (warps[i])
+        if (warps[i].partition == p)
+          count += warps[i].executed;
+      if (count != WRITEBACK_CREDIT)
+        fail($sformatf("round robin: sm%0d sent %0d operations on ex_ with its lanes returning nothing, expected %0d (section 5.3)",
+                       p, count, WRITEBACK_CREDIT));
+    end
+
+    resume = env.edge_now();
+    foreach (env.lane_budget[p])
+      env.lane_budget[p] = -1;
+    edges(80);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      longint edge_of_warp [WARPS][$];
+      int     order [$];
+      string  text;
+      for (int w = 0; w < WARPS; w++) begin
+        Warp warp;
+        warp = warp_in(warps, p, w);
+        if (warp != null)
+          foreach (warp.execution_edges[k])
+            if (warp.execution_edges[k] > resume)
+              edge_of_warp[w].push_back(warp.execution_edges[k]);
+      end
+      // one operation leaves a partition per cycle at most, so the edges
+      // give the order
+      for (int n = 0; n < 16; n++) begin
+        int     first_warp;
+        longint first_edge;
+        first_warp = -1;
+        first_edge = 0;
+        for (int w = 0; w < WARPS; w++)
+          if (edge_of_warp[w].size() > 0 && (first_warp < 0 || edge_of_warp[w][0] < first_edge)) begin
+            first_warp = w;
+            first_edge = edge_of_warp[w][0];
+          end
+        if (first_warp < 0)
+          break;
+        void'(edge_of_warp[first_warp].pop_front());
+        order.push_back(first_warp);
+      end
+      text = "";
+      foreach (order[n])
+        text = {text, $sformatf(" %0d", order[n])};
+      $display("INFO round robin: sm%0d warps of the first %0d operations after the lanes resumed:%s",
+               p, order.size(), text);
+      if (order.size() < 16) begin
+        fail($sformatf("round robin: sm%0d sent only %0d operations in 80 cycles after the lanes resumed",
+                       p, order.size()));
+        continue;
+      end
+      for (int n = 1; n < 16; n++)
+        if (order[n] / 4 == order[n - 1] / 4) begin
+          fail($sformatf("round robin: sm%0d operation %0d after the lanes resumed came from warp %0d, in the group of warp %0d before it (section 5.3)",
+                         p, n, order[n], order[n - 1]));
+          break;
+        end
+      for (int n = 2; n < 16; n++)
+        if (order[n] != 4 * (order[n - 2] / 4) + (order[n - 2] + 1) % 4) begin
+          fail($sformatf("round robin: sm%0d operation %0d after the lanes resumed came from warp %0d, expected warp %0d after warp %0d in its group (section 5.3)",
+                         p, n, order[n], 4 * (order[n - 2] / 4) + (order[n - 2] + 1) % 4, order[n - 2]));
+          break;
+        end
+    end
+    drain(3000, "round robin");
   endtask
 
   task automatic stalled_streams();
