@@ -560,7 +560,10 @@ group, the one two places before it. The issue-contention window of the
 same run checks only that each warp gets half its share. The phase fails
 in all four partitions when the selector's round-robin state is updated
 on the cycles without an issue from the buffers in place of those with
-one (``hwd_rf_selector.sv``, the condition over ``group_turn``). In scan capture the AXI read data also loads at
+one (``hwd_rf_selector.sv``, the condition over ``group_turn``). With the
+phase in, ``signoff run --only gatesim`` passes 24 of 24 items at each
+level, on the synthesized netlists and on the routed ones of a build from
+commit ``10b10ba``. In scan capture the AXI read data also loads at
 the edge that accepts the response, so the check of DROOP_COUNT there
 allows one count either way. No run reaches the case of allocation, release
 and a move to the pixel type meeting on the pixel queue with a second push
