@@ -556,18 +556,12 @@ credit stops issue in every partition, so that all eight warps fill their
 buffers, and then lets the lanes return one result a cycle. Each of the
 first 16 operations on ``ex_`` after that must come from the other warp
 group than the one before it, and from the warp that follows, in its
-group, the one two places before it. The issue-contention window of the
-same run checks only that each warp gets half its share. The phase fails
-in all four partitions when the selector's round-robin state is updated
-on the cycles without an issue from the buffers in place of those with
-one (``hwd_rf_selector.sv``, the condition over ``group_turn``). With the
-phase in, ``signoff run --only gatesim`` passes 24 of 24 items at each
-level, on the synthesized netlists and on the routed ones of a build from
-commit ``10b10ba``. In scan capture the AXI read data also loads at
-the edge that accepts the response, so the check of DROOP_COUNT there
-allows one count either way. No run reaches the case of allocation, release
-and a move to the pixel type meeting on the pixel queue with a second push
-(``hwd_free_queue.sv``, the second push into entries 16 and up).
+group, the one two places before it. In scan capture the AXI read data
+also loads at the edge that accepts the response, so the check of
+DROOP_COUNT there allows one count either way. No run reaches the case of
+allocation, release and a move to the pixel type meeting on the pixel
+queue with a second push (``hwd_free_queue.sv``, the second push into
+entries 16 and up).
 
 12.2 RTL freeze
 ---------------

@@ -50,4 +50,5 @@ Run                            Stage       WNS     TNS     Hold    Overflow    D
 ``release`` 1.3 (top)          sign-off    +85.8   0       +10.8   0 edges     0       100,072 um2 die
 ``release`` 1.4 (partition)    sign-off    +88.1   0       +7.7    0 edges     0       21,623 um2 core, 57.9%
 ``release`` 1.4 (top)          sign-off    +84.7   0       +4.1    0 edges     0       100,072 um2 die
+``release`` (10b10ba bench)    gatesim     --      --      --      --          --      24 of 24 at each level
 =============================  ==========  ======  ======  ======  ==========  ======  =========================

@@ -16,8 +16,11 @@ AXI4-Lite at 425 MHz.
 
 ## Release 1.4
 
-Release 1.4 is commit `5e308f9`; the commits after it change documents
-and comments only. Its layouts are release 1.3's, rebuilt
+Release 1.4 is commit `5e308f9`. The commits after it change documents,
+run records, comments and the cluster testbench, which gains the
+round-robin phase of its `operands` run (gate-level runs in
+`runs/release.rst`, section 33); they change no RTL, constraint or flow
+code. Release 1.4's layouts are release 1.3's, rebuilt
 from a clean clone with every figure that sign-off records equal to
 release 1.3's (`runs/signoff.csv`); the top's route ECO stage finds no
 slew or capacitance violator on their extracted wires. What changed is what the top's sign-off
